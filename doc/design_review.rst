@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
+through it. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their name in
+``tests/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read-modify-write costs a bank two cycles, and a CU keeps its buffer macro until its runs end.
+       Text CUs whose colors share a bank, or a background color on every beat, need up to 1,090 cycles of
+       counting, and the interval grows to about 2,090.
+     - high
+     - Ingest follows the run unit through the macro with a rotated word order, equal colors in a beat are
+       merged, each bank has a write-back cache and its own queue.
+     - ``workload`` (four CU kinds in both traverse directions and escape-heavy vertical CUs, interval
+       within 1,700)
+   * - R2
+     - With limit 8 and pass order (0,0,0), (200,200,200), (3,0,0), a fix-up against the newest seed
+       alone opens a third entry where the model joins entry 0.
+     - high
+     - Distances to every color in flight are computed beside the tree and selected by opening order at
+       the decision, in the same ten cycles.
+     - ``cluster``, ``test_fixup_joins_earlier_seed``
+   * - R3
+     - After a slice start, the 16x16 candidates of a 32x32 area are matched against the 32x32 palette,
+       which a decoder coding four 16x16 CUs never holds.
+     - high
+     - The predictor follows arrival order and the record carries every palette entry with its reuse flag,
+       so the entropy coder codes the predictor syntax from the final decision.
+     - ``predictor``
+   * - R4
+     - At QP 0 a component of 255 quantizes to 408, which a 24-bit write-back stores as 152.
+     - medium
+     - Escapes are written back and sent as three 9-bit components.
+     - ``escapes``, ``test_escape_qp0_255``
+   * - R5
+     - A probe bound with a stash rejects a 13-color CU whose colors share one home row.
+     - medium
+     - No stash. A color probes until it finds its bin or a free row, which always succeeds at 256 colors.
+     - ``cluster``, ``test_shared_home_row_is_coded``
+   * - R6
+     - After an even number of writes a core reset leaves request and acknowledge equal, so the core runs
+       on defaults. A beat right after the reset starts a CU before the copy lands.
+     - high
+     - A four-phase handshake, a copy requested after every core reset with ``pix_ready`` low until it
+       lands, defaults sent after every register reset, status reads refused during a core reset.
+     - ``core_reset``, ``apb_reset``
+   * - R7
+     - A stray ``pix_first`` splits a CU, so two CUs give three records and every later cost is paired with
+       the wrong candidate.
+     - high
+     - CUs are framed by beat count, ``pix_first`` is checked and counted, and after a core reset beats are
+       dropped until an opening beat, whose record has the restart flag.
+     - ``framing``, ``core_reset``
+   * - R8
+     - Predictor size 8 with palette size 32 writes 8 of 20 new entries, and the record reads stale words.
+     - high
+     - The next predictor always takes the whole palette, and a predictor size below the palette size is
+       refused.
+     - ``predictor``, ``apb``
+   * - R9
+     - With ``ec_ready`` in a flop of its own, the output moves a beat every other cycle.
+     - medium
+     - The ready inputs drive the output register enables through a two-entry skid buffer.
+     - ``stalls``, ``workload``
+   * - R10
+     - Sign-off adds the fakeram clock energy (2.69 mW a macro at 1 GHz) to the specification's macro
+       powers, and a grid sized for 18 mW misses 2% drop.
+     - medium
+     - Each macro's clock is gated by its enable and the grid is sized for both.
+     - sign-off ``power`` and ``ir``
+   * - R11
+     - About 78 of the 107 ``pix_`` pins face the back of a CU-buffer macro placed against the west edge.
+     - medium
+     - An ingest column at least 14 um wide along the west edge, with the macros east of it.
+     - ``scripts/check_floorplan.py`` in CI
+   * - S1
+     - Two pass-1 centroids coincide, every pass-2 tie goes to the lower entry, and the upper entry is
+       divided by a count of zero.
+     - medium
+     - An entry with no pass-2 colors is dropped and the rest renumbered without gaps.
+     - ``cluster``, ``test_empty_pass2_entry_dropped``
+   * - S2
+     - After an escape-heavy vertical CU the run unit holds the CU-buffer port until about cycle 1,030,
+       leaving the histogram about 630 cycles.
+     - high
+     - Ingest has priority on the port for freed words, and the run unit waits.
+     - ``workload`` (escape-heavy vertical CU followed by 256 random colors)
+   * - S3
+     - A long ``ec_ready`` stall keeps stage 3 reading its palette from the predictor macro while the next
+       CU's match reads the same macro.
+     - high
+     - Stage 3 reads from the macro recorded with its CU and has priority on the port. The next match only
+       reads that macro, so it waits without changing the result.
+     - ``stalls`` (300-cycle hold before a 32-color record, then a two-color CU)
+   * - S4
+     - Rows depend on cache evictions, so the same pixels give different palettes under different stalls.
+     - high
+     - Rows are taken at allocation in pixel order, and a row held in the cache counts as occupied.
+     - ``stalls`` (random input gaps, compared with the model)
+   * - S5
+     - After a core reset, mode decision pairs the next cost with a CU that was dropped.
+     - high
+     - A restart marker 0xFFFFFFFE goes out on ``cost_data`` first, and the block resumes only at a beat
+       with ``pix_first`` and ``pix_slice_start``.
+     - ``core_reset``

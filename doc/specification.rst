@@ -1,0 +1,302 @@
+Ellsworth-PLT specification
+===========================
+
+Ellsworth-PLT is the palette encoder of our HEVC screen-content encoder core. For every 16x16 and 32x32
+candidate CU it derives a palette of up to 32 colors, maps each pixel to a palette entry or to escape,
+quantizes the escapes and codes the index map as runs. It hands a record to the entropy coder and an
+estimated bit cost to mode decision. The block is ``ellsworth_plt``, one flat ASAP7 block at 1.0 GHz with
+ten SRAM macros. Each of the eight encoder cores of the transcoder holds one instance.
+
+The ports, registers, record format and reset behaviour are in ``interface.rst``. This note covers the
+function, the pipeline, the sizes and the physical plan.
+
+Function
+--------
+
+We give each step exactly, because the Python model (``model/plt_model.py``) and the RTL must agree bit
+for bit. A color has R in bits 23:16, G in 15:8 and B in 7:0. SAD(a, b) is the sum of absolute
+differences of the three components (0 to 765).
+
+Histogram
+~~~~~~~~~
+
+The histogram has four banks of 256 bins. Each bin holds a color and a count that saturates at 1,023.
+
+- bank = (R xor G xor B) bits 1:0
+- home row = {R[3:0], R[7:4]} xor {G[5:0], G[7:6]} xor B
+
+Each distinct color takes, at its first pixel in raster order, the first free row at or after its home
+row in its bank, wrapping at 256. The bins therefore depend on the pixels alone, whatever the stalls. The
+257th distinct color marks the CU as not palette-coded. A pass reads the occupied bins bank by bank and row
+by row.
+
+Clustering
+~~~~~~~~~~
+
+Pass 1 starts with no entries and reads every bin (c, n) in pass order. A color opens a new entry, with
+itself as the seed, when no entry is open, or when its smallest SAD to the seeds is above
+``CLUSTER_LIMIT`` and fewer than ``PALETTE_MAX`` entries are open. Otherwise it joins the entry with the
+smallest SAD, and the lower index wins a tie. Each entry sums color times count per component and the
+count. The centroid of each component is floor((2 sum + count) / (2 count)), the count-weighted mean
+rounded half up.
+
+Pass 2 reads the bins again against the pass-1 centroids and opens nothing. An entry that ends pass 2 with
+no colors is dropped, and the others are renumbered in order without gaps. This happens when two pass-1
+centroids coincide, since every tie then goes to the lower entry. The pass-2 centroids of the K remaining
+entries form the palette in cluster order.
+
+Index assignment
+~~~~~~~~~~~~~~~~
+
+Every pixel, in raster order, goes to the nearest palette entry (lower index on a tie). A pixel whose
+distance is above ``ESCAPE_LIMIT`` is an escape (index 32). An escape is quantized per component with
+the flat forward scales of the standard:
+
+   q = (v x scale[QP mod 6] + 2^(shift - 1)) >> shift, shift = 14 + QP / 6,
+   scale = 26214, 23302, 20560, 18396, 16384, 14564
+
+At QP 0 a component of 255 gives 408, so an escape takes 9 bits per component.
+
+The unit counts horizontal transitions H (a pixel whose left neighbour has another index) and vertical
+transitions V (likewise with the pixel above). Escape counts as one index. The traverse is vertical when
+V < H, else horizontal.
+
+Predictor
+~~~~~~~~~
+
+The predictor holds up to 64 colors, P of them in use. A core reset empties it, and so does a CU with
+slice start, before that CU and whatever its outcome. For a palette-coded CU, each predictor entry in
+order takes the lowest untaken palette entry of exactly its color, if there is one, and is marked reused.
+The palette order is the reused entries in predictor order, then the other entries in cluster order. The
+next predictor holds the whole palette in palette order, followed by the unused old entries in order, up
+to ``PRED_SIZE`` entries. A CU that is not palette-coded leaves the predictor as it was.
+
+The predictor follows the CUs in arrival order, because mode decision does not tell the block which
+candidate it keeps. Its reuse flags serve the cost estimate, and the record carries every entry with its
+flag, so the entropy coder codes the predictor syntax from the final decision.
+
+Runs
+~~~~
+
+The run unit scans the index map in snake order, by rows for a horizontal traverse (even rows left to
+right, odd rows right to left) and by columns for a vertical one (even columns downwards). The pixel
+"above" a scan position is the one at the same place in the previous row or column. A run is coded as an
+index run or a copy-above run. Its estimated cost is the programmed start cost of its mode plus eg(L) =
+2 floor(log2 L) + 1 bits for a length L.
+
+At the start of a run both modes are candidates, copy-above only when the pixel equals the one above.
+Each following pixel keeps a candidate alive while it matches (the run's index, or the pixel above). The
+run grows while either candidate lives. When neither does, the run is emitted in the mode that lived
+longest. When both lived to the end, copy-above is chosen if its start cost is not above the index run's.
+The next run starts at the pixel that broke the last one, so the unit never steps back and takes one pixel
+a cycle.
+
+The CU cost is P + 24 (K - R) + 6 bits for the palette (R entries reused), plus every run's cost, plus
+``RUN_COST`` escape bits for each escape pixel.
+
+Pipeline
+--------
+
+Three CUs are in flight, each in its own stage.
+
+1. Ingest and histogram (CU k+1). Beats are written into the free CU-buffer macro, one word per beat, and
+   every pixel is counted.
+2. Palette and index (CU k). Pass 1, division, pass 2, division, then index assignment of every pixel,
+   with the predictor match beside it.
+3. Runs and output (CU k-1). The run unit reads the index map and the escapes and the record goes out.
+
+A CU keeps its CU-buffer macro until the run unit has passed its last pixel, because index assignment
+writes the quantized escapes back into it. The two macros alternate between CUs. The index map is a
+ping-pong pair, and the histogram is free once pass 2 ends.
+
+Ingest follows the run unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between two 32x32 CUs, ingest of CU k+1 does not wait for the run unit of CU k-1 to leave the macro. It
+writes each beat into a word that the run unit has already passed. A horizontal traverse frees whole rows
+(eight words) in order, and a vertical one frees groups of four columns (32 words). Ingest writes its
+beats in the order the words were freed. For a vertical traverse that order is the word address (five row
+bits, then three column bits) rotated left by three bits, so each CU carries a rotation of 0 to 7 steps,
+one more than its predecessor's after a vertical traverse. Every unit addresses the macro through its
+CU's rotation.
+
+Beat n may be written once the run unit has passed 32 (n div 8 + 1) pixels after a horizontal traverse, or
+128 (n div 32 + 1) after a vertical one. Ingest has priority on the macro's port, so escape reads of the
+run unit wait and ingest is never starved. After or before a 16x16 CU, and after a CU that is not
+palette-coded, ingest waits for the run unit to finish and the rotation returns to 0.
+
+Histogram rate
+~~~~~~~~~~~~~~
+
+A bank is a single-port SRAM, so a read-modify-write takes two cycles of its port. Equal colors within a
+beat are merged, each bank has its own queue so that a beat does not wait for the slowest bank, and each
+bank keeps a small write-back cache of recent colors in flops. A color that hits the cache is counted in
+flops, and a bin is written only on eviction and at the end of the CU. A row held by the cache counts as
+occupied. The rows are fixed at allocation, which follows pixel order, so evictions do not move colors.
+
+Worst-case interval
+~~~~~~~~~~~~~~~~~~~
+
+The worst case is a 32x32 CU with 256 distinct colors that opens all 32 entries. ``LANES`` is the number
+of entries compared per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage 2 step
+     - LANES = 32
+     - LANES = 16
+   * - Pass 1 (one color a cycle, 10-cycle loop)
+     - 266
+     - 522
+   * - Centroid division (three dividers, one entry a cycle)
+     - 45
+     - 45
+   * - Pass 2
+     - 266
+     - 522
+   * - Centroid division
+     - 45
+     - 45
+   * - Index assignment (1,024 pixels)
+     - 1,036
+     - 2,060
+   * - Hand-over between CUs
+     - 10
+     - 10
+   * - Interval
+     - 1,668
+     - 3,204
+
+Only 32 lanes meet the 1,700-cycle interval, so ``LANES`` is 32. The stage-2 figure leaves 32 cycles, 2%.
+
+The histogram of CU k+1 becomes free about 620 cycles into stage 2 of CU k and must be complete by about
+cycle 1,660, which leaves it more than 1,000 cycles for 1,024 pixels. By cycle 620 the run unit of CU k-1
+has freed at least half of its macro, so ingest runs at the histogram's pace for the first half and then
+follows the run unit, ending by about cycle 1,100. When every pixel of CU k-1 is an escape and the traverse
+is vertical, the run unit reads the port every cycle, and ingest priority stretches the run unit by the
+256 ingest writes to about 1,300 cycles, which still fits. With 256 random colors the busiest bank holds
+about 72 colors (84 in one CU in a hundred), which needs about 580 cycles of its port.
+
+A 1080p60 stream has 121,500 32x32 areas a second. Each needs one 32x32 and four 16x16 evaluations, at most
+about 1,670 + 4 x 900 cycles, or 64% of the core at 1.0 GHz.
+
+Clustering loop
+~~~~~~~~~~~~~~~
+
+The path from a bin read to its accumulator update takes ten cycles: bank read, bin select, color
+broadcast, distance, three levels of the minimum tree, decision, index fan-out and accumulate. An entry
+opened at the decision must be seen by every color behind it, and up to six colors are in flight between
+broadcast and decision. Beside the minimum tree, the unit computes the distance from each color to each
+color ahead of it. At the decision these distances are selected by the opened bits of the colors ahead,
+in opening order, and a later entry wins only with a strictly smaller distance, which keeps the
+lower-index rule. Pass 1 therefore costs no extra cycles.
+
+The run unit's choice depends on its own state from the cycle before, so that loop closes in one cycle.
+The run costs are registered constants, and the estimate uses adders and compares only.
+
+Units
+-----
+
+Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
+synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``plt_ingest``
+     - pixel port registers, CU framing, tag, CU-buffer writes and the follow rule
+   * - ``plt_cu_buffer``
+     - two 256x128 macros, port priority
+   * - ``plt_histogram``
+     - four 256x34 banks, merge, queues, write-back cache, pass reads
+   * - ``plt_distance_array``
+     - 32 distance units and the minimum tree
+   * - ``plt_cluster``
+     - both passes, seed fix-up, accumulators, dividers, final table
+   * - ``plt_index``
+     - index assignment, escape quantization, transition counts
+   * - ``plt_index_map``
+     - two 256x32 macros, four indices a word
+   * - ``plt_predictor``
+     - two 64x28 macros, matching, palette order, next predictor
+   * - ``plt_run``
+     - snake scan, run choice, cost
+   * - ``plt_output``
+     - record and cost formatting, output port registers
+   * - ``plt_sequencer``
+     - stage starts, CU tags, buffer ownership, counters
+   * - ``plt_settings``, ``plt_apb``
+     - register file and both clock-domain crossings
+
+Clocks and resets
+-----------------
+
+``clk`` drives one tree from the south edge. The SRAM clocks are gated by their chip enables and hang on
+the register tree. Synthesis inserts integrated clock gates (``ICGx1``) on every register group with an
+enable, and their test enable is tied to ``scan_en``.
+
+``pclk`` drives only the register file. In test mode a clock multiplexer puts that domain on ``clk``, so
+every flop shifts on one clock.
+
+Both resets are synchronized by two flops in their own domain, and every flop uses a synchronous reset, so
+every flop can be a scan flop. Settings cross from the register domain by a four-phase level handshake on
+a shadow copy that stays stable while the request is high. Status crosses back the same way. Every
+crossing is bounded to 1.0 ns.
+
+Scan
+----
+
+All flops are swapped to ``SDFH`` scan flops after synthesis and stitched by location after global
+placement into 16 chains balanced to one flop, running north to the scan pins. No chain ends on a
+synchronizer's first stage. ``SDFH`` has only an inverted output, so chains may invert.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization at the start. The
+macros take 5,187 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+   * - Monitor keep-out
+     - southwest die corner, 25 x 25 um, hard placement blockage and routing blockage on M1 to M7, 2 um halo
+   * - ``pix_`` pins
+     - west edge above the keep-out, on M4 and M6
+   * - Ingest registers
+     - a column at least 14 um wide along the west edge, beside the ``pix_`` pins
+   * - CU-buffer pair (16.72 x 84 um each)
+     - west, above the keep-out and east of the ingest column, pins facing a 20 um channel between them
+   * - Histogram banks (8.93 x 42 um each)
+     - a 2 x 2 group east of the CU buffer, pins facing the array
+   * - Distance array, accumulators, dividers
+     - the middle
+   * - Predictor pair (14.63 x 6 um each)
+     - north of the array, near the register file
+   * - Index-map pair (8.36 x 42 um each)
+     - east of the array, pins facing west
+   * - Run unit and ``ec_`` registers
+     - between the index map and the east edge
+   * - ``cost_`` registers
+     - south edge, east of the middle
+   * - ``clk``, ``rst_n``
+     - south edge, middle
+   * - APB, test and scan pins
+     - north edge
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid runs from the M1 rails through M2, M5 and M6
+straps to an M7, M8 and M9 mesh. Macros join through M5 to their M4 pins. No shape of M1 to M7 enters the
+keep-out, and M8 and M9 pass over it. The static drop is within 2% per rail with the macros at the
+specification's powers: 4 mW for each 256x128, 1.5 mW for each 256x34 and 256x32, and 0.5 mW for each
+64x28, 18 mW in all. Sign-off adds the fakeram Liberty's own clock energy, 1.345 pJ an edge or 2.69 mW a
+macro clocked every cycle, which gating the macro clocks by their enables keeps down. The feed points are
+the chip's bumps, 16 um pads at a 50 um pitch for each rail, fed where the M9 straps of their rail pass
+under each pad.
