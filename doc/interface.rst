@@ -362,5 +362,9 @@ Shared resources
 Throughput
 ----------
 
-A worst-case 32x32 CU can start every 1,700 cycles in steady state. The testbench's sustained workload
-measures this as the largest gap between the acceptance of consecutive opening beats.
+A worst-case 32x32 CU can start every 1,700 cycles in steady state. A record's header leaves as soon as its
+CU enters the run stage, so with ``ec_ready`` high the gap between two headers is the time that the slowest
+stage spent on the later CU. The testbench's sustained workload reports the largest such gap between
+consecutive worst-case CUs. Opening beats are a poor measure, because an opening beat is taken into the
+ingest register as soon as the previous CU's last beat is written, which follows the run unit two CUs
+back. Their gaps swing by several hundred cycles around the same mean.

@@ -25,15 +25,8 @@ package plt_pkg;
     logic [7:0] cost_escape;
   } settings_t;
 
-  localparam settings_t SETTINGS_DEFAULT = '{
-    cluster_limit: 10'd24,
-    escape_limit: 10'd48,
-    palette_max: 6'd32,
-    pred_size: 7'd64,
-    cost_index: 8'd7,
-    cost_above: 8'd2,
-    cost_escape: 8'd24
-  };
+  // cluster limit 24, escape limit 48, palette 32, predictor 64, run costs 7, 2 and 24
+  localparam settings_t SETTINGS_DEFAULT = {10'd24, 10'd48, 6'd32, 7'd64, 8'd7, 8'd2, 8'd24};
 
   // CU TAG
   typedef struct packed {
@@ -43,7 +36,7 @@ package plt_pkg;
     logic framing_error;
     logic restart;
     logic overflow;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic buffer;
     logic [2:0] rotation;
     settings_t settings;

@@ -1,0 +1,85 @@
+// Core side of the settings and status crossings.
+module plt_settings
+  import plt_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic settings_send,
+  input  settings_t settings_data,
+  output logic settings_ack,
+  output logic settings_want,
+  output settings_t settings,
+  output logic settings_valid,
+  input  logic status_request,
+  output logic status_ack,
+  output logic [63:0] status_data,
+  input  logic [15:0] status_records,
+  input  logic status_busy,
+  input  logic [15:0] framing_errors,
+  input  logic [15:0] overflow_cus,
+  output logic core_in_reset
+);
+
+  // REQUESTS
+  logic settings_send_sync;
+  logic status_request_sync;
+  logic settings_capture;
+  logic status_capture;
+
+  plt_sync u_sync_settings_send (
+    .clk(clk),
+    .data_in(settings_send),
+    .data_out(settings_send_sync)
+  );
+
+  plt_sync u_sync_status_request (
+    .clk(clk),
+    .data_in(status_request),
+    .data_out(status_request_sync)
+  );
+
+  // Both handshakes are level based, so a request still raised after a core reset is served again.
+  // The snapshot is not taken in reset, to keep it stable while a stale acknowledge may still cross.
+  assign settings_capture = settings_send_sync && !settings_ack;
+  assign status_capture = status_request_sync && !status_ack && !reset;
+
+  // SETTINGS COPY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settings_ack <= 1'b0;
+      settings_want <= 1'b1;
+      settings_valid <= 1'b0;
+      settings <= SETTINGS_DEFAULT;
+    end else if (settings_capture) begin
+      settings_ack <= 1'b1;
+      settings_want <= 1'b0;
+      settings_valid <= 1'b1;
+      settings <= settings_data;
+    end else if (!settings_send_sync) begin
+      settings_ack <= 1'b0;
+    end
+  end
+
+  // STATUS SNAPSHOT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_ack <= 1'b0;
+    end else if (status_capture) begin
+      status_ack <= 1'b1;
+    end else if (!status_request_sync) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_capture) begin
+      status_data <= {overflow_cus, framing_errors, 15'd0, status_busy, status_records};
+    end
+  end
+
+  // RESET FLAG
+  always_ff @(posedge clk) begin
+    core_in_reset <= reset;
+  end
+
+endmodule
