@@ -45,34 +45,42 @@ module plt_histogram
   logic [95:0] spare_data;
   logic [1:0] held_beats;
 
-  logic [3:0][7:0] pixel_red;
-  logic [3:0][7:0] pixel_green;
-  logic [3:0][7:0] pixel_blue;
-  logic [3:0][1:0] pixel_bank;
-  logic [3:0][7:0] pixel_home;
-  logic [3:0][3:0] pixel_equal;
+  logic [23:0] pixel_color [4];
+  logic [7:0] pixel_red [4];
+  logic [7:0] pixel_green [4];
+  logic [7:0] pixel_blue [4];
+  logic [1:0] pixel_bank [4];
+  logic [7:0] pixel_home [4];
+  logic [3:0] pixel_equal [4];
   logic [3:0] pixel_first;
-  logic [3:0][2:0] pixel_count;
-  logic [3:0][3:0] bank_select;
+  logic [2:0] pixel_count [4];
+  logic [3:0] bank_select [4];
+  logic [2:0] beat_items [4];
 
   // ITEM STAGE
   logic item_stage_valid;
   logic [3:0][23:0] item_color;
   logic [3:0][7:0] item_row;
   logic [3:0][2:0] item_count;
-  logic [3:0][3:0] item_select;
-  logic [3:0][3:0] item_done;
-  logic [3:0][3:0] item_pending;
-  logic [3:0][1:0] first_item;
-  logic [3:0][1:0] second_item;
-  logic [3:0][1:0] pending_items;
-  logic [3:0][LEVEL_BITS-1:0] queue_space;
+  logic [3:0] item_select [4];
+  logic [3:0] item_done [4];
+  logic [3:0] item_pending [4];
+  logic [1:0] first_item [4];
+  logic [1:0] second_item [4];
+  logic [1:0] pending_items [4];
+  logic [3:0] queue_room_one;
+  logic [3:0] queue_room_two;
+  logic [2:0] pending_left [4];
   logic [3:0][1:0] push_items;
-  logic [3:0][3:0] item_pushed;
-  logic [3:0][1:0][23:0] push_color;
-  logic [3:0][1:0][7:0] push_row;
-  logic [3:0][1:0][2:0] push_count;
+  logic [3:0] item_pushed [4];
+  logic [23:0] first_color [4];
+  logic [7:0] first_row [4];
+  logic [2:0] first_count [4];
+  logic [23:0] second_color [4];
+  logic [7:0] second_row [4];
+  logic [2:0] second_count [4];
   logic item_stage_advance;
+  logic [3:0] bank_finishing;
 
   // BANKS
   logic [3:0][LEVEL_BITS-1:0] queue_level;
@@ -110,7 +118,10 @@ module plt_histogram
   logic scan_running;
   logic [63:0] search_left;
   logic [63:0] search_lowest;
-  logic [6:0][63:0] search_prefix;
+  logic [3:0][15:0] search_chunk;
+  logic [3:0][15:0] search_chunk_lowest;
+  logic [3:0] search_chunk_any;
+  logic [3:0] search_chunk_first;
   logic search_found;
   logic [5:0] search_group;
   logic next_valid;
@@ -121,6 +132,12 @@ module plt_histogram
   logic [15:0] lowest_bit;
   logic [3:0] lowest_index;
   logic [15:0] bits_left;
+  logic bits_last;
+  logic [15:0] take_word;
+  logic word_valid;
+  logic [15:0] word_bits;
+  logic [5:0] word_index;
+  logic word_load;
   logic group_take;
   logic scan_emit;
   logic scan_read;
@@ -227,32 +244,35 @@ module plt_histogram
   // Equal colors of a beat become one item at the first pixel's position
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      pixel_red[i] = beat_color[i][23:16];
-      pixel_green[i] = beat_color[i][15:8];
-      pixel_blue[i] = beat_color[i][7:0];
+      pixel_color[i] = beat_color[i];
+      pixel_red[i] = pixel_color[i][23:16];
+      pixel_green[i] = pixel_color[i][15:8];
+      pixel_blue[i] = pixel_color[i][7:0];
       pixel_bank[i] = pixel_red[i][1:0] ^ pixel_green[i][1:0] ^ pixel_blue[i][1:0];
       pixel_home[i] = {pixel_red[i][3:0], pixel_red[i][7:4]} ^ {pixel_green[i][5:0], pixel_green[i][7:6]} ^ pixel_blue[i];
     end
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        pixel_equal[i][j] = (beat_color[i] == beat_color[j]);
+        pixel_equal[i][j] = (pixel_color[i] == pixel_color[j]);
       end
     end
     for (int i = 0; i < 4; i++) begin
       pixel_first[i] = 1'b1;
       pixel_count[i] = 3'd1;
-      for (int j = 0; j < i; j++) begin
-        if (pixel_equal[i][j]) begin
+      for (int j = 0; j < 4; j++) begin
+        if ((j < i) & pixel_equal[i][j]) begin
           pixel_first[i] = 1'b0;
         end
-      end
-      for (int j = i + 1; j < 4; j++) begin
-        pixel_count[i] = pixel_count[i] + 3'(pixel_equal[i][j]);
+        if ((j > i) & pixel_equal[i][j]) begin
+          pixel_count[i] = pixel_count[i] + 3'd1;
+        end
       end
     end
     for (int b = 0; b < 4; b++) begin
+      beat_items[b] = 3'd0;
       for (int i = 0; i < 4; i++) begin
         bank_select[b][i] = pixel_first[i] & (pixel_bank[i] == 2'(b));
+        beat_items[b] = beat_items[b] + 3'(bank_select[b][i]);
       end
     end
   end
@@ -265,46 +285,47 @@ module plt_histogram
       item_pending[b] = item_select[b] & ~item_done[b];
       first_item[b] = 2'd0;
       second_item[b] = 2'd0;
-      pending_items[b] = 2'd0;
       for (int i = 3; i >= 0; i--) begin
         if (item_pending[b][i]) begin
           second_item[b] = first_item[b];
           first_item[b] = 2'(i);
         end
       end
-      for (int i = 0; i < 4; i++) begin
-        if (item_pending[b][i] & (pending_items[b] != 2'd2)) begin
-          pending_items[b] = pending_items[b] + 2'd1;
-        end
-      end
-      queue_space[b] = LEVEL_BITS'(QUEUE_DEPTH) - queue_level[b];
+      pending_items[b] = (pending_left[b] >= 3'd2) ? 2'd2 : 2'(pending_left[b]);
       if (!item_stage_valid) begin
         push_items[b] = 2'd0;
-      end else if (queue_space[b] < LEVEL_BITS'(pending_items[b])) begin
-        push_items[b] = 2'(queue_space[b]);
+      end else if ((pending_items[b] == 2'd2) & queue_room_two[b]) begin
+        push_items[b] = 2'd2;
+      end else if ((pending_items[b] != 2'd0) & queue_room_one[b]) begin
+        push_items[b] = 2'd1;
       end else begin
-        push_items[b] = pending_items[b];
+        push_items[b] = 2'd0;
       end
       item_pushed[b] = 4'd0;
       if (push_items[b] != 2'd0) begin
-        item_pushed[b][first_item[b]] = 1'b1;
+        item_pushed[b] = item_pushed[b] | (4'd1 << first_item[b]);
       end
       if (push_items[b] == 2'd2) begin
-        item_pushed[b][second_item[b]] = 1'b1;
+        item_pushed[b] = item_pushed[b] | (4'd1 << second_item[b]);
       end
-      push_color[b][0] = item_color[first_item[b]];
-      push_row[b][0] = item_row[first_item[b]];
-      push_count[b][0] = item_count[first_item[b]];
-      push_color[b][1] = item_color[second_item[b]];
-      push_row[b][1] = item_row[second_item[b]];
-      push_count[b][1] = item_count[second_item[b]];
+      first_color[b] = item_color[first_item[b]];
+      first_row[b] = item_row[first_item[b]];
+      first_count[b] = item_count[first_item[b]];
+      second_color[b] = item_color[second_item[b]];
+      second_row[b] = item_row[second_item[b]];
+      second_count[b] = item_count[second_item[b]];
     end
   end
 
+  // A bank is done with the beat when its queue takes all of its items left. The number left
+  // is kept in a flop for each bank.
   always_comb begin
     item_stage_advance = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      if ((item_pending[b] & ~item_pushed[b]) != 4'd0) begin
+      bank_finishing[b] = (pending_left[b] == 3'd0)
+                          | ((pending_left[b] == 3'd1) & queue_room_one[b])
+                          | ((pending_left[b] == 3'd2) & queue_room_two[b]);
+      if (!bank_finishing[b]) begin
         item_stage_advance = 1'b0;
       end
     end
@@ -313,7 +334,10 @@ module plt_histogram
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       item_stage_valid <= 1'b0;
-      item_done <= '0;
+      for (int b = 0; b < 4; b++) begin
+        item_done[b] <= 4'd0;
+        pending_left[b] <= 3'd0;
+      end
     end else begin
       if (beat_stage_advance) begin
         item_stage_valid <= beat_stage_valid;
@@ -321,19 +345,24 @@ module plt_histogram
       for (int b = 0; b < 4; b++) begin
         if (beat_stage_advance) begin
           item_done[b] <= 4'd0;
+          pending_left[b] <= (overflow_flag | !beat_stage_valid) ? 3'd0 : beat_items[b];
         end else begin
           item_done[b] <= item_done[b] | item_pushed[b];
+          pending_left[b] <= pending_left[b] - 3'(push_items[b]);
         end
       end
     end
   end
 
+  // Beats after an overflow carry no items
   always_ff @(posedge clk) begin
     if (beat_stage_advance) begin
       item_color <= beat_color;
-      item_row <= pixel_home;
-      item_count <= pixel_count;
-      item_select <= overflow_flag ? 16'd0 : bank_select;
+      for (int i = 0; i < 4; i++) begin
+        item_row[i] <= pixel_home[i];
+        item_count[i] <= pixel_count[i];
+        item_select[i] <= overflow_flag ? 4'd0 : bank_select[i];
+      end
     end
   end
 
@@ -346,10 +375,12 @@ module plt_histogram
       .reset(reset),
       .clear(drop),
       .push_items(push_items[b]),
-      .push_color(push_color[b]),
-      .push_row(push_row[b]),
-      .push_count(push_count[b]),
+      .push_color({second_color[b], first_color[b]}),
+      .push_row({second_row[b], first_row[b]}),
+      .push_count({second_count[b], first_count[b]}),
       .level(queue_level[b]),
+      .room_one(queue_room_one[b]),
+      .room_two(queue_room_two[b]),
       .head_valid(head_valid[b]),
       .head_color(head_color[b]),
       .head_row(head_row[b]),
@@ -384,7 +415,8 @@ module plt_histogram
   end
 
   // DISTINCT COLORS
-  // Allocations are counted a cycle late, and the flush waits for the count to settle
+  // Allocations are counted a cycle late, and the flush waits for the count to settle. A probe
+  // that goes round a full bank has found the 257th color as well.
   assign allocated_sum = 3'(allocated[0]) + 3'(allocated[1]) + 3'(allocated[2]) + 3'(allocated[3]);
 
   assign overflow_set = ((distinct + 10'(allocated_sum)) > 10'd256) | (full_seen != 4'b0);
@@ -417,19 +449,27 @@ module plt_histogram
   assign overflow = overflow_flag;
 
   // PASS SCAN
-  // Occupied bins are found a group of 16 at a time: one stage finds the next non-empty
-  // group, the next takes the lowest set bit of the group it holds.
+  // Occupied bins are found a group of 16 at a time. The search picks the next non-empty group,
+  // the group word is fetched through the banks a cycle later, and the last stage takes the
+  // lowest set bit of the word it holds, one bin a cycle.
   assign scanning = scan_running;
   assign group_any = bank_group_any;
 
   // Non-empty groups not yet handed on, lowest first
   always_comb begin
-    search_prefix[0] = search_left << 1;
-    for (int k = 1; k < 7; k++) begin
-      search_prefix[k] = search_prefix[k-1] | (search_prefix[k-1] << (1 << (k - 1)));
+    search_chunk = search_left;
+    for (int c = 0; c < 4; c++) begin
+      search_chunk_any[c] = |search_chunk[c];
+      search_chunk_lowest[c] = search_chunk[c] & (~search_chunk[c] + 16'd1);
     end
-    search_lowest = search_left & ~search_prefix[6];
-    search_found = |search_left;
+    search_chunk_first[0] = search_chunk_any[0];
+    search_chunk_first[1] = search_chunk_any[1] & !search_chunk_any[0];
+    search_chunk_first[2] = search_chunk_any[2] & !(|search_chunk_any[1:0]);
+    search_chunk_first[3] = search_chunk_any[3] & !(|search_chunk_any[2:0]);
+    for (int c = 0; c < 4; c++) begin
+      search_lowest[16 * c +: 16] = search_chunk_lowest[c] & {16{search_chunk_first[c]}};
+    end
+    search_found = |search_chunk_any;
     search_group = 6'd0;
     for (int g = 0; g < 64; g++) begin
       if (search_lowest[g]) begin
@@ -441,8 +481,13 @@ module plt_histogram
   assign lowest_bit = group_bits & (~group_bits + 16'd1);
   assign bits_left = group_bits & ~lowest_bit;
   assign scan_emit = scan_running & (group_bits != 16'd0);
-  assign group_take = scan_running & next_valid & (bits_left == 16'd0);
-  assign next_load = scan_running & (!next_valid | group_take) & search_found;
+
+  // Whether the held group is down to its last bin is kept in a flop, so the hand-over of the
+  // next word does not wait for the bit search
+  assign group_take = scan_running & word_valid & bits_last;
+  assign word_load = scan_running & next_valid & (!word_valid | group_take);
+  assign next_load = scan_running & search_found & (!next_valid | word_load);
+  assign take_word = bank_group_word[next_group[5:4]];
 
   always_comb begin
     lowest_index = 4'd0;
@@ -457,7 +502,9 @@ module plt_histogram
     if (reset | clear) begin
       scan_running <= 1'b0;
       next_valid <= 1'b0;
+      word_valid <= 1'b0;
       group_bits <= 16'd0;
+      bits_last <= 1'b1;
       scan_read <= 1'b0;
       data_pending <= 1'b0;
       bin_valid <= 1'b0;
@@ -470,17 +517,26 @@ module plt_histogram
       if ((state == HIST_FULL) & pass_start) begin
         scan_running <= 1'b1;
         next_valid <= 1'b0;
+        word_valid <= 1'b0;
         group_bits <= 16'd0;
+        bits_last <= 1'b1;
       end else if (scan_running) begin
         if (next_load) begin
           next_valid <= 1'b1;
-        end else if (group_take) begin
+        end else if (word_load) begin
           next_valid <= 1'b0;
         end
+        if (word_load) begin
+          word_valid <= 1'b1;
+        end else if (group_take) begin
+          word_valid <= 1'b0;
+        end
         if (group_take) begin
-          group_bits <= bank_group_word[next_group[5:4]];
+          group_bits <= word_bits;
+          bits_last <= ((word_bits & (word_bits - 16'd1)) == 16'd0);
         end else if (scan_emit) begin
           group_bits <= bits_left;
+          bits_last <= ((bits_left & (bits_left - 16'd1)) == 16'd0);
         end
         if (scan_idle) begin
           scan_running <= 1'b0;
@@ -499,8 +555,12 @@ module plt_histogram
     if (next_load) begin
       next_group <= search_group;
     end
+    if (word_load) begin
+      word_bits <= take_word;
+      word_index <= next_group;
+    end
     if (group_take) begin
-      group_index <= next_group;
+      group_index <= word_index;
     end
     if (scan_emit) begin
       scan_address <= {group_index, lowest_index};
@@ -514,7 +574,7 @@ module plt_histogram
     end
   end
 
-  assign scan_idle = !search_found & !next_valid & (group_bits == 16'd0) & !scan_read & !data_pending;
+  assign scan_idle = !search_found & !next_valid & !word_valid & (group_bits == 16'd0) & !scan_read & !data_pending;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin

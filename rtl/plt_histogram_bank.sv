@@ -31,15 +31,6 @@ module plt_histogram_bank
 
   localparam int WAYS = 4;
 
-  // The top bit marks the states that use the occupancy look-up
-  typedef enum logic [2:0] {
-    PROBE_IDLE = 3'b000,
-    PROBE_DECIDE = 3'b001,
-    PROBE_READ = 3'b010,
-    PROBE_LOOK = 3'b100,
-    PROBE_CHECK = 3'b101
-  } probe_state_t;
-
   function automatic logic [9:0] saturate_add(input logic [9:0] a, input logic [9:0] b);
     logic [10:0] sum;
     sum = 11'(a) + 11'(b);
@@ -60,9 +51,10 @@ module plt_histogram_bank
   logic incoming_taken;
 
   // MATCH RECORDS
-  // Each waiting item keeps which ways hold its color and its row, whether the write-back
-  // register does, and whether the probe has its color. They are updated with every change of
-  // the cache, so the decision starts from flops instead of 24-bit compares.
+  // Each waiting item keeps which ways hold its color and its row, and whether the probe has
+  // its color; the look item also keeps whether the write-back register does. They are updated
+  // with every change of the cache, so the decision starts from flops instead of 24-bit
+  // compares.
   logic [WAYS-1:0] look_hit;
   logic [WAYS-1:0] look_row_hit;
   logic look_back_hit;
@@ -70,8 +62,6 @@ module plt_histogram_bank
   logic look_probe_match;
   logic [WAYS-1:0] next_hit;
   logic [WAYS-1:0] next_row_hit;
-  logic next_back_hit;
-  logic next_back_row_hit;
   logic next_probe_match;
   logic [WAYS-1:0] incoming_hit;
   logic [WAYS-1:0] incoming_row_hit;
@@ -98,9 +88,16 @@ module plt_histogram_bank
   logic [1:0] reserve_way;
 
   // PROBE
-  probe_state_t probe_state;
+  // One flag per probe state, at most one set: look up the row, decide on it, read it, check
+  // the color read
+  logic probe_looking;
+  logic probe_deciding;
+  logic probe_reading;
+  logic probe_checking;
+  logic probe_idle;
   logic [23:0] probe_color;
   logic [7:0] probe_row;
+  logic [7:0] probe_row_after;
   logic [7:0] probe_home;
   logic [9:0] probe_count;
   logic probe_taken;
@@ -117,14 +114,18 @@ module plt_histogram_bank
   logic [9:0] back_count;
 
   // OCCUPIED ROWS
-  logic [15:0][15:0] occupied;
+  logic [255:0] occupied;
   logic probe_lookup;
+  logic [7:0] probe_lookup_row;
   logic scan_mode;
-  logic [7:0] lookup_row;
   logic [3:0] group_select;
+  logic [15:0] item_group_onehot;
+  logic [15:0] item_bit_onehot;
+  logic [15:0] item_group_word;
+  logic lookup_taken;
   logic [15:0] group_onehot;
   logic [15:0] bit_onehot;
-  logic lookup_taken;
+  logic probe_lookup_taken;
 
   // MACRO
   logic sram_enable;
@@ -146,10 +147,14 @@ module plt_histogram_bank
   logic probe_matches_look;
   logic probe_free;
   logic merge_open;
-  logic [WAYS-1:0] way_free;
+  logic [WAYS-1:0] way_valid_next;
+  logic reserve_valid_next;
+  logic [1:0] reserve_way_next;
+  logic [WAYS-1:0][1:0] way_age_next;
+  logic [WAYS-1:0] way_free_next;
+  logic [1:0] oldest_way_next;
+  logic [1:0] second_way_next;
   logic have_free;
-  logic [1:0] free_way;
-  logic [WAYS-1:0] way_oldest;
   logic [1:0] victim_way;
   logic [1:0] claim_way;
 
@@ -171,18 +176,21 @@ module plt_histogram_bank
   logic flush_evict;
   logic [1:0] flush_way;
   logic evict;
+  logic evict_direct;
+  logic evict_to_back;
   logic [1:0] evict_way;
   logic touch;
   logic [1:0] touch_way;
 
-  // OCCUPANCY LOOK-UP
-  // One look-up a cycle: for the probe while it moves to a new row, otherwise for the queue
-  // head on its way into the look register. The group word also serves the pass scan. The
-  // probe looks up its next row in PROBE_CHECK even when it has found its color, which keeps
-  // the select on a flop.
-  assign probe_lookup = probe_state[2];
-  assign lookup_row = probe_lookup ? probe_row : item_row;
-  assign group_select = scan_mode ? scan_group : lookup_row[7:4];
+  // OCCUPANCY LOOK-UPS
+  // The queue head has a look-up of its own on its way into the look register. The second one
+  // serves the probe and the pass scan, which never overlap. While a row is read the probe
+  // looks up the row after it, so a color that is not there decides on that row in the cycle of
+  // the compare. The row to look up is kept in a flop of its own. Both select from decoded row
+  // fields with AND-OR trees.
+  assign probe_idle = !(probe_looking | probe_deciding | probe_reading | probe_checking);
+  assign probe_lookup = probe_looking | probe_reading;
+  assign group_select = scan_mode ? scan_group : probe_lookup_row[7:4];
 
   // A local copy of the scan flag, a cycle late, which is before the scan takes its first group
   always_ff @(posedge clk) begin
@@ -193,37 +201,43 @@ module plt_histogram_bank
     end
   end
 
-  // AND-OR selection from decoded selects keeps the select fan-out shallow
   always_comb begin
+    item_group_word = 16'd0;
     group_word = 16'd0;
     lookup_taken = 1'b0;
+    probe_lookup_taken = 1'b0;
     for (int g = 0; g < 16; g++) begin
+      item_group_onehot[g] = (item_row[7:4] == 4'(g));
+      item_bit_onehot[g] = (item_row[3:0] == 4'(g));
       group_onehot[g] = (group_select == 4'(g));
-      bit_onehot[g] = (lookup_row[3:0] == 4'(g));
+      bit_onehot[g] = (probe_lookup_row[3:0] == 4'(g));
     end
     for (int g = 0; g < 16; g++) begin
-      group_word = group_word | (occupied[g] & {16{group_onehot[g]}});
+      item_group_word = item_group_word | (occupied[16 * g +: 16] & {16{item_group_onehot[g]}});
+      group_word = group_word | (occupied[16 * g +: 16] & {16{group_onehot[g]}});
     end
     for (int g = 0; g < 16; g++) begin
-      lookup_taken = lookup_taken | (group_word[g] & bit_onehot[g]);
+      lookup_taken = lookup_taken | (item_group_word[g] & item_bit_onehot[g]);
+      probe_lookup_taken = probe_lookup_taken | (group_word[g] & bit_onehot[g]);
     end
   end
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |occupied[g];
+      group_any[g] = |occupied[16 * g +: 16];
     end
   end
 
   // DECISION INPUTS
-  // The probe decides on its own row in PROBE_DECIDE; in every other cycle the look register
-  // does. Each has its own compares, so the choice comes after them.
-  assign from_probe = (probe_state == PROBE_DECIDE);
-  assign install = (probe_state == PROBE_CHECK) & found;
+  // The probe decides on its own row while deciding and after a compare that failed; in every
+  // other cycle the look register does.
+  assign from_probe = probe_deciding | (probe_checking & !found);
+  assign install = probe_checking & found;
   assign decide_row = from_probe ? probe_row : look_row;
 
   // The ways do not change while the probe looks up a row and decides on it, and the
-  // write-back register is empty by then, so the row compare is registered with the look-up
+  // write-back register has written its row by then, so the row compare is registered with the
+  // look-up
   always_comb begin
     hit_way = 2'd0;
     probe_row_cached = 1'b0;
@@ -231,7 +245,7 @@ module plt_histogram_bank
       if (look_hit[e]) begin
         hit_way = 2'(e);
       end
-      if (way_valid[e] & (way_row[e] == probe_row)) begin
+      if (way_valid[e] & (way_row[e] == probe_lookup_row)) begin
         probe_row_cached = 1'b1;
       end
     end
@@ -241,35 +255,83 @@ module plt_histogram_bank
   assign back_hit = look_back_hit;
   assign look_row_cached = (|look_row_hit) | look_back_row_hit;
   assign probe_matches_look = look_probe_match;
-  assign probe_free = (probe_state == PROBE_IDLE) | install;
-  assign merge_open = (probe_state == PROBE_LOOK) | (probe_state == PROBE_READ) | ((probe_state == PROBE_CHECK) & !found);
+  assign probe_free = probe_idle | install;
+  assign merge_open = probe_looking | probe_reading | (probe_checking & !found);
 
   // WAY CHOICE
-  // A free way first, else the least recently used valid way.
+  // A free way first, else the least recently used valid way. The choice for the next cycle is
+  // made from this cycle's updates and kept in flops, since the claimed way steers the wide
+  // cache writes.
   always_comb begin
-    free_way = 2'd0;
-    victim_way = 2'd0;
-    for (int e = WAYS - 1; e >= 0; e--) begin
-      way_free[e] = !way_valid[e] & !(reserve_valid & (reserve_way == 2'(e)));
-      if (way_free[e]) begin
-        free_way = 2'(e);
-      end
+    way_valid_next = way_valid;
+    reserve_valid_next = reserve_valid;
+    reserve_way_next = reserve_way;
+    if (install | probe_allocate) begin
+      way_valid_next[reserve_way] = 1'b1;
+      reserve_valid_next = 1'b0;
     end
-    for (int e = 0; e < WAYS; e++) begin
-      way_oldest[e] = way_valid[e];
-      for (int f = 0; f < WAYS; f++) begin
-        if ((f != e) & way_valid[f] & (way_age[f] > way_age[e])) begin
-          way_oldest[e] = 1'b0;
+    if (flush_evict) begin
+      way_valid_next[flush_way] = 1'b0;
+    end
+    if (queue_allocate) begin
+      way_valid_next[claim_way] = 1'b1;
+    end
+    if (queue_step | queue_read) begin
+      way_valid_next[claim_way] = 1'b0;
+      reserve_valid_next = 1'b1;
+      reserve_way_next = claim_way;
+    end
+    if (drop) begin
+      way_valid_next = '0;
+      reserve_valid_next = 1'b0;
+    end
+  end
+
+  // Ages stay a permutation of 0 to 3, 0 for the way used last
+  always_comb begin
+    way_age_next = way_age;
+    if (touch) begin
+      for (int e = 0; e < WAYS; e++) begin
+        if (way_age[e] < way_age[touch_way]) begin
+          way_age_next[e] = way_age[e] + 2'd1;
         end
       end
-      if (way_oldest[e]) begin
-        victim_way = 2'(e);
+      way_age_next[touch_way] = 2'd0;
+    end
+  end
+
+  // A victim is needed only when at most one way is not valid, and that way is the reserved
+  // one. The oldest valid way then has age 3, or age 2 when the reserved way has age 3.
+  always_comb begin
+    oldest_way_next = 2'd0;
+    second_way_next = 2'd0;
+    for (int e = 0; e < WAYS; e++) begin
+      way_free_next[e] = !way_valid_next[e] & !(reserve_valid_next & (reserve_way_next == 2'(e)));
+      if (way_age_next[e] == 2'd3) begin
+        oldest_way_next = 2'(e);
+      end
+      if (way_age_next[e] == 2'd2) begin
+        second_way_next = 2'(e);
       end
     end
   end
 
-  assign have_free = |way_free;
-  assign claim_way = have_free ? free_way : victim_way;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      have_free <= 1'b1;
+      claim_way <= 2'd0;
+      victim_way <= 2'd0;
+    end else begin
+      have_free <= |way_free_next;
+      victim_way <= way_valid_next[oldest_way_next] ? oldest_way_next : second_way_next;
+      claim_way <= way_valid_next[oldest_way_next] ? oldest_way_next : second_way_next;
+      for (int e = WAYS - 1; e >= 0; e--) begin
+        if (way_free_next[e]) begin
+          claim_way <= 2'(e);
+        end
+      end
+    end
+  end
 
   // QUEUE ITEM DECISION
   // A miss waits for the probe of the item ahead, so rows are taken in queue order. The
@@ -299,7 +361,7 @@ module plt_histogram_bank
   // A queue item is taken whenever the register behind the look register is free, so the take
   // never waits for this cycle's decision. Rows taken this cycle and last cycle are not yet in
   // the occupied flops, so they are folded into the look-up results.
-  assign fetch = item_valid & !next_valid & !probe_lookup;
+  assign fetch = item_valid & !next_valid;
   assign item_take = fetch;
   assign incoming_taken = lookup_taken | (allocate & (decide_row == item_row)) | (allocated & (allocated_row == item_row));
 
@@ -323,8 +385,8 @@ module plt_histogram_bank
       look_taken <= next_taken | (allocate & (decide_row == next_row));
       look_hit <= next_hit_next;
       look_row_hit <= next_row_hit_next;
-      look_back_hit <= evict & next_hit[evict_way];
-      look_back_row_hit <= evict & next_row_hit[evict_way];
+      look_back_hit <= evict_to_back & next_hit[evict_way];
+      look_back_row_hit <= evict_to_back & next_row_hit[evict_way];
       look_probe_match <= next_probe_match_next;
     end else if ((look_consume | !look_valid) & fetch) begin
       look_color <= item_color;
@@ -333,15 +395,15 @@ module plt_histogram_bank
       look_taken <= incoming_taken;
       look_hit <= incoming_hit_next;
       look_row_hit <= incoming_row_hit_next;
-      look_back_hit <= evict & incoming_hit[evict_way];
-      look_back_row_hit <= evict & incoming_row_hit[evict_way];
+      look_back_hit <= evict_to_back & incoming_hit[evict_way];
+      look_back_row_hit <= evict_to_back & incoming_row_hit[evict_way];
       look_probe_match <= incoming_probe_match_next;
     end else begin
       look_taken <= look_taken | (allocate & (decide_row == look_row));
       look_hit <= look_hit_next;
       look_row_hit <= look_row_hit_next;
-      look_back_hit <= evict & look_hit[evict_way];
-      look_back_row_hit <= evict & look_row_hit[evict_way];
+      look_back_hit <= 1'b0;
+      look_back_row_hit <= 1'b0;
     end
   end
 
@@ -353,15 +415,11 @@ module plt_histogram_bank
       next_taken <= incoming_taken;
       next_hit <= incoming_hit_next;
       next_row_hit <= incoming_row_hit_next;
-      next_back_hit <= evict & incoming_hit[evict_way];
-      next_back_row_hit <= evict & incoming_row_hit[evict_way];
       next_probe_match <= incoming_probe_match_next;
     end else begin
       next_taken <= next_taken | (allocate & (decide_row == next_row));
       next_hit <= next_hit_next;
       next_row_hit <= next_row_hit_next;
-      next_back_hit <= evict & next_hit[evict_way];
-      next_back_row_hit <= evict & next_row_hit[evict_way];
       next_probe_match <= next_probe_match_next;
     end
   end
@@ -381,33 +439,36 @@ module plt_histogram_bank
     incoming_probe_match = (probe_color == item_color);
     for (int e = 0; e < WAYS; e++) begin
       if (install_event & (reserve_way == 2'(e))) begin
-        look_hit_next[e] = look_probe_match;
-        look_row_hit_next[e] = (look_row == install_row);
         next_hit_next[e] = next_probe_match;
         next_row_hit_next[e] = (next_row == install_row);
         incoming_hit_next[e] = incoming_probe_match;
         incoming_row_hit_next[e] = (item_row == install_row);
       end else if (queue_allocate & (claim_way == 2'(e))) begin
-        look_hit_next[e] = 1'b1;
-        look_row_hit_next[e] = 1'b1;
         next_hit_next[e] = (next_color == look_color);
         next_row_hit_next[e] = (next_row == look_row);
         incoming_hit_next[e] = (item_color == look_color);
         incoming_row_hit_next[e] = (item_row == look_row);
       end else if (evict & (evict_way == 2'(e))) begin
-        look_hit_next[e] = 1'b0;
-        look_row_hit_next[e] = 1'b0;
         next_hit_next[e] = 1'b0;
         next_row_hit_next[e] = 1'b0;
         incoming_hit_next[e] = 1'b0;
         incoming_row_hit_next[e] = 1'b0;
       end else begin
-        look_hit_next[e] = look_hit[e];
-        look_row_hit_next[e] = look_row_hit[e];
         next_hit_next[e] = next_hit[e];
         next_row_hit_next[e] = next_row_hit[e];
         incoming_hit_next[e] = incoming_hit[e];
         incoming_row_hit_next[e] = incoming_row_hit[e];
+      end
+    end
+    // A look item that stays sees no claim and no eviction, since both consume it or need the
+    // queue empty, so only the probe's fill can change its record
+    for (int e = 0; e < WAYS; e++) begin
+      if (install_event & (reserve_way == 2'(e))) begin
+        look_hit_next[e] = look_probe_match;
+        look_row_hit_next[e] = (look_row == install_row);
+      end else begin
+        look_hit_next[e] = look_hit[e];
+        look_row_hit_next[e] = look_row_hit[e];
       end
     end
     next_probe_match_next = probe_start ? (next_color == look_color) : next_probe_match;
@@ -424,20 +485,25 @@ module plt_histogram_bank
     end
   end
 
-  assign flush_evict = flush & (probe_state == PROBE_IDLE) & !look_valid & !next_valid & (|way_valid);
+  assign flush_evict = flush & probe_idle & !look_valid & !next_valid & (|way_valid);
   assign evict = (claim & !have_free) | flush_evict;
   assign evict_way = flush_evict ? flush_way : victim_way;
+
+  // An allocation leaves the port free, so its victim is written at once when the write-back
+  // register is empty. A miss right behind it then finds the port free for its read.
+  assign evict_direct = queue_allocate & !have_free & !back_valid;
+  assign evict_to_back = evict & !evict_direct;
 
   always_ff @(posedge clk) begin
     if (reset | drop) begin
       back_valid <= 1'b0;
     end else begin
-      back_valid <= evict;
+      back_valid <= evict_to_back;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evict) begin
+    if (evict_to_back) begin
       back_color <= way_color[evict_way];
       back_row <= way_row[evict_way];
       back_count <= way_count[evict_way];
@@ -449,31 +515,17 @@ module plt_histogram_bank
   assign touch_way = queue_hit ? hit_way : claim_way;
 
   always_ff @(posedge clk) begin
-    if (reset | drop) begin
+    if (reset) begin
       way_valid <= '0;
       reserve_valid <= 1'b0;
     end else begin
-      if (install | probe_allocate) begin
-        way_valid[reserve_way] <= 1'b1;
-        reserve_valid <= 1'b0;
-      end
-      if (flush_evict) begin
-        way_valid[flush_way] <= 1'b0;
-      end
-      if (queue_allocate) begin
-        way_valid[claim_way] <= 1'b1;
-      end
-      if (queue_step | queue_read) begin
-        way_valid[claim_way] <= 1'b0;
-        reserve_valid <= 1'b1;
-      end
+      way_valid <= way_valid_next;
+      reserve_valid <= reserve_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_step | queue_read) begin
-      reserve_way <= claim_way;
-    end
+    reserve_way <= reserve_way_next;
   end
 
   // A finished probe fills the reserved way, an allocation from the queue fills the claimed way
@@ -493,56 +545,28 @@ module plt_histogram_bank
     end
   end
 
-  // Ages stay a permutation of 0 to 3, so the largest valid age is the victim
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int e = 0; e < WAYS; e++) begin
         way_age[e] <= 2'(e);
       end
-    end else if (touch) begin
-      for (int e = 0; e < WAYS; e++) begin
-        if (way_age[e] < way_age[touch_way]) begin
-          way_age[e] <= way_age[e] + 2'd1;
-        end
-      end
-      way_age[touch_way] <= 2'd0;
+    end else begin
+      way_age <= way_age_next;
     end
   end
 
   // PROBE
   always_ff @(posedge clk) begin
     if (reset | drop) begin
-      probe_state <= PROBE_IDLE;
+      probe_looking <= 1'b0;
+      probe_deciding <= 1'b0;
+      probe_reading <= 1'b0;
+      probe_checking <= 1'b0;
     end else begin
-      case (probe_state)
-        PROBE_LOOK: begin
-          probe_state <= PROBE_DECIDE;
-        end
-        PROBE_DECIDE: begin
-          if (probe_allocate) begin
-            probe_state <= PROBE_IDLE;
-          end else if (probe_step) begin
-            probe_state <= PROBE_LOOK;
-          end else if (probe_read) begin
-            probe_state <= PROBE_READ;
-          end
-        end
-        PROBE_READ: begin
-          probe_state <= PROBE_CHECK;
-        end
-        PROBE_CHECK: begin
-          probe_state <= found ? PROBE_IDLE : PROBE_DECIDE;
-        end
-        default: begin
-          probe_state <= PROBE_IDLE;
-        end
-      endcase
-      if (queue_step) begin
-        probe_state <= PROBE_LOOK;
-      end
-      if (queue_read) begin
-        probe_state <= PROBE_READ;
-      end
+      probe_looking <= queue_step | probe_step;
+      probe_deciding <= probe_looking | (from_probe & !probe_allocate & !probe_step & !probe_read);
+      probe_reading <= queue_read | probe_read;
+      probe_checking <= probe_reading;
     end
   end
 
@@ -555,19 +579,28 @@ module plt_histogram_bank
     if (queue_merge) begin
       probe_count <= saturate_add(probe_count, 10'(look_count));
     end
-    if (probe_step | (probe_state == PROBE_READ)) begin
-      probe_row <= probe_row + 8'd1;
+    if (probe_step | probe_reading) begin
+      probe_row <= probe_row_after;
+      probe_row_after <= probe_row_after + 8'd1;
     end
     if (queue_step) begin
       probe_row <= look_row + 8'd1;
+      probe_row_after <= look_row + 8'd2;
     end
     if (queue_read) begin
       probe_row <= look_row;
+      probe_row_after <= look_row + 8'd1;
+    end
+    if (probe_step | probe_read) begin
+      probe_lookup_row <= probe_row_after;
+    end
+    if (queue_step | queue_read) begin
+      probe_lookup_row <= look_row + 8'd1;
     end
     if (probe_lookup) begin
-      probe_taken <= lookup_taken;
+      probe_taken <= probe_lookup_taken;
       probe_cached <= probe_row_cached;
-      probe_wrapped <= (probe_row == probe_home);
+      probe_wrapped <= (probe_lookup_row == probe_home);
     end
   end
 
@@ -576,7 +609,7 @@ module plt_histogram_bank
     if (queue_step | queue_read) begin
       found_count <= 10'd0;
     end
-    if (probe_state == PROBE_READ) begin
+    if (probe_reading) begin
       found <= (read_color == probe_color);
       found_row <= probe_row;
       found_count <= (read_color == probe_color) ? read_count : 10'd0;
@@ -603,15 +636,31 @@ module plt_histogram_bank
     if (reset | clear) begin
       occupied <= '0;
     end else if (allocated) begin
-      occupied[allocated_row[7:4]][allocated_row[3:0]] <= 1'b1;
+      occupied[allocated_row] <= 1'b1;
     end
   end
 
   // MACRO PORT
-  assign sram_enable = back_valid | read_now | scan_read;
-  assign sram_write = back_valid & !scan_read;
-  assign sram_address = scan_read ? scan_row : (back_valid ? back_row : decide_row);
-  assign sram_write_data = {back_count, back_color};
+  // The address and data selects use only flops: a look item with a free row can only
+  // allocate, and its victim is the least recently used way
+  assign sram_enable = back_valid | read_now | evict_direct | scan_read;
+  assign sram_write = (back_valid | evict_direct) & !scan_read;
+
+  always_comb begin
+    if (scan_read) begin
+      sram_address = scan_row;
+    end else if (back_valid) begin
+      sram_address = back_row;
+    end else if (from_probe) begin
+      sram_address = probe_row;
+    end else if (look_taken) begin
+      sram_address = look_row;
+    end else begin
+      sram_address = way_row[victim_way];
+    end
+  end
+
+  assign sram_write_data = back_valid ? {back_count, back_color} : {way_count[victim_way], way_color[victim_way]};
 
   plt_sram_256x34 u_sram (
     .clk(clk),
@@ -624,7 +673,7 @@ module plt_histogram_bank
 
   assign read_color = sram_read_data[23:0];
   assign read_count = sram_read_data[33:24];
-  assign busy = look_valid | next_valid | (probe_state != PROBE_IDLE);
+  assign busy = look_valid | next_valid | !probe_idle;
   assign dirty = (|way_valid) | back_valid;
 
 endmodule
