@@ -6,7 +6,7 @@ module plt_accumulator (
   input  logic add_valid,
   input  logic read_valid,
   input  logic [4:0] entry,
-  input  logic [23:0] color,
+  input  logic [2:0][17:0] product,
   input  logic [9:0] count,
   output logic read_data_valid,
   output logic [2:0][17:0] read_sum,
@@ -22,90 +22,70 @@ module plt_accumulator (
 
   totals_t [31:0] totals;
 
-  logic [31:0] select_fanout;
-  logic [4:0] entry_fanout;
-  logic add_fanout;
-  logic read_fanout;
-  logic [2:0][12:0] product_low;
-  logic [2:0][12:0] product_high;
-  logic [9:0] count_fanout;
-
+  logic [31:0] select;
   totals_t stored;
   totals_t stored_read;
+  totals_t addend;
   logic [31:0] select_read;
   logic [4:0] entry_read;
   logic add_read;
   logic read_read;
   logic forward_read;
-  logic [2:0][17:0] product_read;
-  logic [9:0] count_read;
 
-  totals_t base;
+  logic [2:0][17:0] stored_sum;
+  logic [2:0][17:0] forward_sum;
+  logic [10:0] stored_count;
+  logic [10:0] forward_count;
+  totals_t from_stored;
+  totals_t from_forward;
   totals_t updated;
   totals_t last_updated;
+  totals_t current;
 
-  // INDEX FAN-OUT AND PARTIAL PRODUCTS
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      add_fanout <= 1'b0;
-      read_fanout <= 1'b0;
-    end else begin
-      add_fanout <= add_valid;
-      read_fanout <= read_valid;
-    end
-  end
+  // INDEX FAN-OUT AND ENTRY READ
+  assign select = 32'd1 << entry;
 
-  always_ff @(posedge clk) begin
-    select_fanout <= 32'd1 << entry;
-    entry_fanout <= entry;
-    count_fanout <= count;
-    for (int component = 0; component < 3; component++) begin
-      product_low[component] <= color[8*component +: 8] * count[4:0];
-      product_high[component] <= color[8*component +: 8] * count[9:5];
-    end
-  end
-
-  // ENTRY READ
   always_comb begin
     stored = '0;
     for (int index = 0; index < 32; index++) begin
-      if (select_fanout[index] && occupied[index]) begin
+      if (select[index] && occupied[index]) begin
         stored = stored | totals[index];
       end
     end
   end
 
+  // The entry read here misses the update written at the end of this cycle, so that sum is forwarded.
   always_ff @(posedge clk) begin
     if (reset) begin
       add_read <= 1'b0;
       read_read <= 1'b0;
       forward_read <= 1'b0;
     end else begin
-      add_read <= add_fanout;
-      read_read <= read_fanout;
-      forward_read <= add_read && entry_read == entry_fanout;
+      add_read <= add_valid;
+      read_read <= read_valid;
+      forward_read <= add_read && entry_read == entry;
     end
   end
 
-  // The entry read here misses the update written at the end of this cycle, so that sum is forwarded.
   always_ff @(posedge clk) begin
     stored_read <= stored;
-    select_read <= select_fanout;
-    entry_read <= entry_fanout;
-    count_read <= count_fanout;
-    for (int component = 0; component < 3; component++) begin
-      product_read[component] <= 18'(product_low[component]) + (18'(product_high[component]) << 5);
-    end
+    select_read <= select;
+    entry_read <= entry;
+    addend <= {product, 11'(count)};
   end
 
   // UPDATE
-  always_comb begin
-    base = forward_read ? last_updated : stored_read;
-    for (int component = 0; component < 3; component++) begin
-      updated.sum[component] = base.sum[component] + product_read[component];
-    end
-    updated.count = base.count + 11'(count_read);
+  // Both sums are formed and the forward bit picks one, so it stays off the carry chains.
+  for (genvar component = 0; component < 3; component++) begin : component_sum
+    assign stored_sum[component] = stored_read.sum[component] + addend.sum[component];
+    assign forward_sum[component] = last_updated.sum[component] + addend.sum[component];
   end
+
+  assign stored_count = stored_read.count + addend.count;
+  assign forward_count = last_updated.count + addend.count;
+  assign from_stored = {stored_sum, stored_count};
+  assign from_forward = {forward_sum, forward_count};
+  assign updated = forward_read ? from_forward : from_stored;
 
   always_ff @(posedge clk) begin
     last_updated <= updated;
@@ -127,8 +107,9 @@ module plt_accumulator (
   end
 
   // READ PORT
+  assign current = forward_read ? last_updated : stored_read;
   assign read_data_valid = read_read;
-  assign read_sum = base.sum;
-  assign read_count = base.count;
+  assign read_sum = current.sum;
+  assign read_count = current.count;
 
 endmodule

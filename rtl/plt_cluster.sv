@@ -23,9 +23,13 @@ module plt_cluster
   output logic [4:0] index_result_index
 );
 
-  // Colors between the table read and the decision, which the table cannot show yet.
-  localparam int PAIRS = 5;
-  localparam int DECISION = PAIRS + 1;
+  // A bin reads the table in stage 1 and the distance array answers five stages later. The colors
+  // in stages 2 to DECISION decide after that read, so their entries are checked pair by pair.
+  localparam int ARRAY_LATENCY = 5;
+  localparam int COMPARE = 1 + ARRAY_LATENCY;
+  localparam int DECISION = COMPARE + 1;
+  localparam int PAIRS = DECISION - 1;
+  localparam int PAIR_STAGE = 4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -45,16 +49,15 @@ module plt_cluster
   // BIN PIPELINE
   logic [DECISION+1:1] stage_valid;
   logic [DECISION+1:1] stage_end;
-  logic [23:0] stage_color [1:DECISION+1];
-  logic [9:0] stage_count [1:DECISION+1];
+  logic [23:0] stage_color [1:DECISION];
+  logic [9:0] stage_count [1:DECISION];
   logic query_valid;
 
   // SEED TABLE
   logic [ENTRIES-1:0][23:0] table_color;
   logic [ENTRIES-1:0] table_valid;
   logic table_clear;
-  logic table_write;
-  logic [4:0] table_entry;
+  logic [ENTRIES-1:0] table_write;
   logic [23:0] table_data;
 
   // DISTANCES
@@ -62,9 +65,15 @@ module plt_cluster
   logic [9:0] tree_distance;
   logic [4:0] tree_index;
   logic [PAIRS:1][9:0] pair_distance;
-  logic [PAIRS:1][9:0] pair_distance_late [4:DECISION];
-  logic [PAIRS:1][PAIRS:1] pair_closer [4:DECISION];
-  logic [PAIRS:1] pair_above [4:DECISION];
+  logic [PAIRS:1][9:0] pair_distance_late [PAIR_STAGE:COMPARE];
+  logic [PAIRS:1][PAIRS:1] pair_closer_next;
+  logic [PAIRS:1][PAIRS:1] pair_closer [PAIR_STAGE:DECISION];
+  logic [PAIRS:1] pair_above_next;
+  logic [PAIRS:1] pair_above [PAIR_STAGE:DECISION];
+  logic [PAIRS:1] beats_tree_next;
+  logic [PAIRS:1] beats_tree;
+  logic tree_above;
+  logic [4:0] tree_choice;
 
   // DECISION
   logic [PAIRS:1] history_open;
@@ -72,7 +81,9 @@ module plt_cluster
   logic [5:0] open_count;
   logic room;
   logic [PAIRS:1] active;
-  logic [PAIRS:1] beats_tree;
+  logic [PAIRS:1] decision_above;
+  logic [PAIRS:1][PAIRS:1] decision_closer;
+  logic [PAIRS:1][4:0] pair_choice;
   logic [PAIRS:1] pair_wins;
   logic tree_wins;
   logic all_above;
@@ -80,18 +91,25 @@ module plt_cluster
   logic [4:0] chosen_index;
   logic [4:0] stage_index;
 
+  // WEIGHTED COLOR
+  logic [2:0][12:0] partial_low;
+  logic [2:0][12:0] partial_high;
+  logic [2:0][17:0] stage_product;
+  logic [9:0] stage_weight;
+
   // DIVISION
   logic divide_begin;
   logic [5:0] entry_count;
-  logic [5:0] read_count;
+  logic [4:0] read_entry;
+  logic read_pending;
+  logic [5:0] divide_entries;
   logic [5:0] result_count;
   logic [5:0] write_pointer;
-  logic read_issue;
   logic divide_done;
   logic keep_result;
   logic read_data_valid;
   logic [2:0][17:0] read_sum;
-  logic [10:0] read_count_total;
+  logic [10:0] read_total;
   logic [ENTRIES-1:0] occupied;
   logic centroid_valid;
   logic [23:0] centroid;
@@ -144,7 +162,7 @@ module plt_cluster
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 2; stage <= DECISION + 1; stage++) begin
+    for (int stage = 2; stage <= DECISION; stage++) begin
       stage_color[stage] <= stage_color[stage-1];
       stage_count[stage] <= stage_count[stage-1];
     end
@@ -183,59 +201,78 @@ module plt_cluster
   end
 
   // PAIR COMPARES
-  always_ff @(posedge clk) begin
-    pair_distance_late[4] <= pair_distance;
-    for (int pair = 1; pair <= PAIRS; pair++) begin
-      pair_above[4][pair] <= pair_distance[pair] > limit;
-      for (int older = 1; older <= PAIRS; older++) begin
-        pair_closer[4][pair][older] <= pair_distance[pair] < pair_distance[older];
+  // The pair distances arrive in stage PAIR_STAGE - 1 and are compared there.
+  for (genvar pair = 1; pair <= PAIRS; pair++) begin : pair_compare
+    assign pair_above_next[pair] = pair_distance[pair] > limit;
+    for (genvar other = 1; other <= PAIRS; other++) begin : against
+      if (other > pair) begin : older
+        assign pair_closer_next[pair][other] = pair_distance[pair] < pair_distance[other];
+      end else begin : unused
+        assign pair_closer_next[pair][other] = 1'b0;
       end
     end
-    for (int stage = 5; stage <= DECISION; stage++) begin
+  end
+
+  always_ff @(posedge clk) begin
+    pair_distance_late[PAIR_STAGE] <= pair_distance;
+    pair_above[PAIR_STAGE] <= pair_above_next;
+    pair_closer[PAIR_STAGE] <= pair_closer_next;
+    for (int stage = PAIR_STAGE + 1; stage <= COMPARE; stage++) begin
       pair_distance_late[stage] <= pair_distance_late[stage-1];
+    end
+    for (int stage = PAIR_STAGE + 1; stage <= DECISION; stage++) begin
       pair_above[stage] <= pair_above[stage-1];
       pair_closer[stage] <= pair_closer[stage-1];
     end
+  end
+
+  // TREE COMPARES
+  // The nearest table entry is set against the limit and the colors ahead one stage before the
+  // decision, so the decision itself only combines the opened bits.
+  for (genvar pair = 1; pair <= PAIRS; pair++) begin : tree_compare
+    assign beats_tree_next[pair] = pair_distance_late[COMPARE][pair] < tree_distance;
+  end
+
+  always_ff @(posedge clk) begin
+    beats_tree <= beats_tree_next;
+    tree_above <= tree_distance > limit;
+    tree_choice <= tree_index;
   end
 
   // DECISION
   // Candidates in opening order: the table entries seen by the tree, then the opened colors ahead
   // from the oldest (pair PAIRS) to the newest (pair 1). A later candidate wins only on a strictly
   // smaller distance, and a new entry opens when every candidate is beyond the limit.
-  always_comb begin
-    active = history_open;
-    tree_wins = 1'b1;
-    all_above = tree_distance > limit;
-    for (int pair = 1; pair <= PAIRS; pair++) begin
-      beats_tree[pair] = pair_distance_late[DECISION][pair] < tree_distance;
-      if (active[pair] && beats_tree[pair]) begin
-        tree_wins = 1'b0;
-      end
-      if (active[pair] && !pair_above[DECISION][pair]) begin
-        all_above = 1'b0;
-      end
-    end
-    for (int pair = 1; pair <= PAIRS; pair++) begin
-      pair_wins[pair] = active[pair] && beats_tree[pair];
-      for (int other = 1; other <= PAIRS; other++) begin
-        if (other > pair && active[other] && !pair_closer[DECISION][pair][other]) begin
-          pair_wins[pair] = 1'b0;
-        end
-        if (other < pair && active[other] && pair_closer[DECISION][other][pair]) begin
-          pair_wins[pair] = 1'b0;
-        end
+  assign active = history_open;
+  assign decision_above = pair_above[DECISION];
+  assign decision_closer = pair_closer[DECISION];
+
+  for (genvar pair = 1; pair <= PAIRS; pair++) begin : candidate
+    logic [PAIRS:1] holds;
+
+    for (genvar other = 1; other <= PAIRS; other++) begin : against
+      if (other > pair) begin : older
+        assign holds[other] = !active[other] || decision_closer[pair][other];
+      end else if (other < pair) begin : newer
+        assign holds[other] = !(active[other] && decision_closer[other][pair]);
+      end else begin : itself
+        assign holds[other] = 1'b1;
       end
     end
+
+    assign pair_wins[pair] = active[pair] && beats_tree[pair] && &holds;
+    assign pair_choice[pair] = pair_wins[pair] ? history_index[pair] : 5'd0;
   end
+
+  assign tree_wins = !(|(active & beats_tree));
+  assign all_above = tree_above && &(~active | decision_above);
 
   assign open_entry = stage_valid[DECISION] && state == FIRST_PASS && room && all_above;
 
   always_comb begin
-    chosen_index = tree_wins ? tree_index : 5'd0;
+    chosen_index = tree_wins ? tree_choice : 5'd0;
     for (int pair = 1; pair <= PAIRS; pair++) begin
-      if (pair_wins[pair]) begin
-        chosen_index = chosen_index | history_index[pair];
-      end
+      chosen_index = chosen_index | pair_choice[pair];
     end
     if (open_entry) begin
       chosen_index = open_count[4:0];
@@ -261,31 +298,48 @@ module plt_cluster
     stage_index <= chosen_index;
   end
 
+  // WEIGHTED COLOR
+  // Each color is multiplied by its count once, in two halves of the count, beside the decision.
+  always_ff @(posedge clk) begin
+    for (int component = 0; component < 3; component++) begin
+      partial_low[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][4:0];
+      partial_high[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][9:5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int component = 0; component < 3; component++) begin
+      stage_product[component] <= 18'(partial_low[component]) + (18'(partial_high[component]) << 5);
+    end
+    stage_weight <= stage_count[DECISION];
+  end
+
   // ACCUMULATORS
   plt_accumulator u_accumulator (
     .clk(clk),
     .reset(reset),
     .clear(start || (state == FIRST_DIVIDE && divide_done)),
     .add_valid(stage_valid[DECISION+1]),
-    .read_valid(read_issue),
-    .entry(in_divide ? read_count[4:0] : stage_index),
-    .color(stage_color[DECISION+1]),
-    .count(stage_count[DECISION+1]),
+    .read_valid(read_pending),
+    .entry(read_pending ? read_entry : stage_index),
+    .product(stage_product),
+    .count(stage_weight),
     .read_data_valid(read_data_valid),
     .read_sum(read_sum),
-    .read_count(read_count_total),
+    .read_count(read_total),
     .occupied(occupied)
   );
 
   // CENTROID DIVISION
-  assign read_issue = in_divide && read_count < entry_count;
+  // The first division covers every opened entry, the second every first-pass centroid.
+  assign divide_entries = state == FIRST_PASS ? open_count : entry_count;
 
   plt_divider u_divider (
     .clk(clk),
     .reset(reset),
     .input_valid(read_data_valid),
     .sum(read_sum),
-    .count(read_count_total),
+    .count(read_total),
     .output_valid(centroid_valid),
     .centroid(centroid)
   );
@@ -297,18 +351,21 @@ module plt_cluster
   always_ff @(posedge clk) begin
     if (reset) begin
       divide_begin <= 1'b0;
-      read_count <= 6'd0;
+      read_pending <= 1'b0;
+      read_entry <= 5'd0;
       result_count <= 6'd0;
       write_pointer <= 6'd0;
     end else if (in_pass && stage_end[DECISION+1]) begin
       divide_begin <= 1'b1;
-      read_count <= 6'd0;
+      read_pending <= divide_entries != 6'd0;
+      read_entry <= 5'd0;
       result_count <= 6'd0;
       write_pointer <= 6'd0;
     end else begin
       divide_begin <= 1'b0;
-      if (read_issue) begin
-        read_count <= read_count + 6'd1;
+      if (read_pending) begin
+        read_entry <= read_entry + 5'd1;
+        read_pending <= 6'(read_entry) + 6'd1 != entry_count;
       end
       if (centroid_valid) begin
         result_count <= result_count + 6'd1;
@@ -320,20 +377,27 @@ module plt_cluster
   end
 
   // TABLE WRITE
+  // Seeds are written only in the first pass and centroids only in a division, so the pass state
+  // picks the data and the late open decision only gates the enables.
   assign table_clear = divide_begin;
-  assign table_write = open_entry || keep_result;
-  assign table_entry = open_entry ? open_count[4:0] : write_pointer[4:0];
 
   always_comb begin
-    table_data = open_entry ? stage_color[DECISION] : centroid;
-    if (table_clear) begin
+    if (in_pass) begin
+      table_data = stage_color[DECISION];
+    end else if (table_clear) begin
       table_data = 24'd0;
+    end else begin
+      table_data = centroid;
     end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : table_entry
+    assign table_write[entry] = (open_entry && open_count[4:0] == 5'(entry)) || (keep_result && write_pointer[4:0] == 5'(entry));
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (table_clear || (table_write && table_entry == 5'(entry))) begin
+      if (table_clear || table_write[entry]) begin
         table_color[entry] <= table_data;
       end
     end
@@ -342,8 +406,8 @@ module plt_cluster
   always_ff @(posedge clk) begin
     if (reset || start || table_clear) begin
       table_valid <= '0;
-    end else if (table_write) begin
-      table_valid[table_entry] <= 1'b1;
+    end else begin
+      table_valid <= table_valid | table_write;
     end
   end
 

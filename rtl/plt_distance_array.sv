@@ -13,7 +13,7 @@ module plt_distance_array #(
   output logic [4:0] result_index
 );
 
-  // Two distance stages, then two tree levels a stage. The table is taken in the query cycle.
+  // Two distance stages, then one four-way tree level a stage. The table is taken in the query cycle.
   localparam int LATENCY = 2 + ($clog2(LANES) + 1) / 2;
 
   logic [LANES-1:0][9:0] lane_distance;

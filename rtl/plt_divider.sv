@@ -13,9 +13,9 @@ module plt_divider (
   localparam int STEPS = 8;
 
   logic [STEPS:0] valid;
-  logic [STEPS:0][11:0] divisor;
-  logic [STEPS:0][2:0][19:0] remainder;
-  logic [STEPS:0][2:0][7:0] quotient;
+  logic [STEPS-1:0][11:0] divisor;
+  logic [STEPS-1:0][2:0][19:0] remainder;
+  logic [STEPS:1][2:0][7:0] quotient;
 
   // NUMERATOR AND DIVISOR
   always_ff @(posedge clk) begin
@@ -30,7 +30,6 @@ module plt_divider (
     divisor[0] <= {count, 1'b0};
     for (int component = 0; component < 3; component++) begin
       remainder[0][component] <= {1'b0, sum[component], 1'b0} + 20'(count);
-      quotient[0][component] <= 8'd0;
     end
   end
 
@@ -39,21 +38,23 @@ module plt_divider (
   // its bits b+12 down to b take part in the trial subtraction, and the bits above are zero.
   for (genvar step = 1; step <= STEPS; step++) begin : restore
     localparam int BIT = STEPS - step;
+    localparam logic [19:0] KEEP = (20'd1 << (BIT + 12)) - 20'd1;
+    localparam logic [19:0] BELOW = (20'd1 << BIT) - 20'd1;
 
-    logic [2:0][13:0] trial;
-    logic [2:0][19:0] next_remainder;
     logic [2:0][7:0] next_quotient;
 
-    always_comb begin
-      for (int component = 0; component < 3; component++) begin
-        trial[component] = {1'b0, remainder[step-1][component][BIT+12 -: 13]} - {2'b00, divisor[step-1]};
-        next_remainder[component] = '0;
-        next_remainder[component][BIT+11:0] = remainder[step-1][component][BIT+11:0];
-        next_quotient[component] = quotient[step-1][component];
-        if (!trial[component][13]) begin
-          next_remainder[component][BIT+11 -: 12] = trial[component][11:0];
-          next_quotient[component][BIT] = 1'b1;
-        end
+    for (genvar component = 0; component < 3; component++) begin : component_step
+      logic [19:0] current;
+      logic [13:0] trial;
+      logic fits;
+
+      assign current = remainder[step-1][component];
+      assign trial = {1'b0, current[BIT+12 -: 13]} - {2'b00, divisor[step-1]};
+      assign fits = !trial[13];
+      if (step == 1) begin : first
+        assign next_quotient[component] = 8'(fits) << BIT;
+      end else begin : later
+        assign next_quotient[component] = quotient[step-1][component] | (8'(fits) << BIT);
       end
     end
 
@@ -66,9 +67,26 @@ module plt_divider (
     end
 
     always_ff @(posedge clk) begin
-      divisor[step] <= divisor[step-1];
-      remainder[step] <= next_remainder;
       quotient[step] <= next_quotient;
+    end
+
+    // The remainder after the last bit is not needed.
+    if (step < STEPS) begin : carry
+      logic [2:0][19:0] next_remainder;
+
+      for (genvar component = 0; component < 3; component++) begin : component_remainder
+        logic [19:0] kept;
+        logic [19:0] reduced;
+
+        assign kept = component_step[component].current & KEEP;
+        assign reduced = (20'(component_step[component].trial[11:0]) << BIT) | (component_step[component].current & BELOW);
+        assign next_remainder[component] = component_step[component].fits ? reduced : kept;
+      end
+
+      always_ff @(posedge clk) begin
+        divisor[step] <= divisor[step-1];
+        remainder[step] <= next_remainder;
+      end
     end
   end
 
