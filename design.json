@@ -79,7 +79,7 @@
       "+test=apb",
       "+test=predictor",
       "+test=workload +ec_stall=70 +cost_stall=50 +seed=5",
-      "+test=core_reset +ec_stall=40 +cost_stall=40 +pix_gap=20 +seed=2"
+      "+test=core_reset +ec_stall=40 +cost_stall=40 +pix_gap=20 +seed=2 +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -643,6 +643,53 @@ def cluster_run():
     result = case.cu(pixels, qp=20)
     require(result.palette_coded, "one-row CU is palette-coded")
 
+    case.note("a 16x16 CU of 22 lattice colors (K = 22, so the table entry after its palette stays unused), "
+              "then a 16x16 CU whose bins in pass order are a seed, eight colors within the limit of it and a "
+              "last color beyond the limit of the seed but within the limit of the eight: the last color opens "
+              "entry 1 (K = 2)")
+    colors = rng.sample(lattice_colors(30), 22)
+    result = case.cu(blocks(16, colors + colors[:10], 4, 2), qp=20)
+    require(len(result.palette) == 22, "22-entry palette")
+    chain = []
+    row = 0x20
+    for target in [join_color(100, 40, 40)] + [join_color(118, 40, 40)] * 8 + [join_color(136, 40, 40)]:
+        color = color_at(0, range(row, row + 6), target, 16, exclude=chain)
+        chain.append(color)
+        row = home_row(color) + 1
+    seed, middle, last = chain[0], chain[1:9], chain[9]
+    require(all(sad(color, seed) <= 22 and sad(color, last) <= 22 for color in middle) and sad(seed, last) > 28,
+            "chain distances")
+    pixels = [chain[number % 10] for number in range(256)]
+    require([color for color, _ in bins_of(pixels)] == chain, "chain pass order")
+    result = case.cu(pixels, qp=20)
+    require(len(result.palette) == 2, "chain palette")
+
+    case.note("a 16x16 CU of one color on home row 0x40 of bank 3, which leaves that color in row 0x40 of the "
+              "bank macro, then a 16x16 CU with a beat that holds, for bank 3, a color that probes past an "
+              "earlier color of its home row, a new color that takes row 0x40 in way 3 (the other ways are in "
+              "use) and the first CU's color right behind it, which must step over row 0x40 without reading "
+              "the stale copy")
+    paper = join_color(248, 248, 248)
+    owner, returning = colors_on_row(rng, 3, 0x40, 2, 150)
+    chosen = [paper, owner, returning]
+    for row in (0x90, 0x90, 0xC0):
+        candidates = colors_on_row(rng, 3, row, 8, 0)
+        chosen.append(next(color for color in candidates if all(sad(color, other) > 100 for other in chosen)))
+    earlier, prober, filler = chosen[3:]
+    require(hash_bank(paper) == 0 and all(sad(first, second) > 100 for first in chosen for second in chosen
+                                          if first != second), "stale row colors")
+    pixels = solid(16, paper)
+    pixels[4:40] = [returning] * 36
+    case.cu(pixels, qp=20)
+    pixels = solid(16, paper)
+    pixels[0] = earlier
+    pixels[4] = filler
+    pixels[40:44] = [prober, owner, returning, paper]
+    pixels[100:120] = [owner] * 20
+    pixels[140:160] = [returning] * 20
+    result = case.cu(pixels, qp=20)
+    require(len(result.palette) == 6, "stale row palette")
+
     case.drain()
     case.note("after a drain, CLUSTER_LIMIT = 8")
     case.program(cluster_limit=8)

@@ -114,6 +114,11 @@ module ellsworth_plt_tb;
   int unsigned cost_stall = 0;
   int unsigned pix_gap = 0;
 
+  // In test mode the register domain runs on clk, so APB is driven on clk edges and pclk runs unused.
+  logic apb_clock;
+
+  assign apb_clock = test_mode ? clk : pclk;
+
   // CASE DATA
   logic [31:0] sizes [0:2];
   logic [127:0] stimulus [0:STIMULUS_DEPTH-1];
@@ -211,6 +216,10 @@ module ellsworth_plt_tb;
       #(PCLK_HALF_NS);
     end
   end
+
+  function automatic real apb_quarter_ns();
+    return test_mode ? clk_quarter_ns : pclk_quarter_ns;
+  endfunction
 
   // RANDOM NUMBERS
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -638,8 +647,8 @@ module ellsworth_plt_tb;
   // APB PORT MONITOR
   initial begin
     forever begin
-      @(negedge pclk);
-      #(pclk_quarter_ns);
+      @(negedge apb_clock);
+      #(apb_quarter_ns());
       if (presetn === 1'b0) begin
         apb_low_samples = apb_low_samples + 1;
       end
@@ -656,7 +665,7 @@ module ellsworth_plt_tb;
         fail("control_output_unknown", "apb_slverr is X or Z");
       end
       if (apb_low_samples >= RESET_SETTLE && apb_ready !== 1'b0) begin
-        fail("apb_ready_in_reset", $sformatf("apb_ready %b with presetn low for %0d pclk cycles", apb_ready,
+        fail("apb_ready_in_reset", $sformatf("apb_ready %b with presetn low for %0d APB clock cycles", apb_ready,
                                              apb_low_samples));
       end
     end
@@ -745,7 +754,7 @@ module ellsworth_plt_tb;
   endtask
 
   // APB TRANSFERS
-  // Starts with a setup phase at the current pclk falling edge when aligned, else at the next one.
+  // Starts with a setup phase at the current APB clock falling edge when aligned, else at the next one.
   task automatic play_apb(input int line, input bit aligned);
     logic [127:0] word;
     bit is_write;
@@ -757,28 +766,28 @@ module ellsworth_plt_tb;
     address = word[43:32];
     mask = word[95:64];
     if (!aligned) begin
-      @(negedge pclk);
+      @(negedge apb_clock);
     end
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_write = is_write;
     apb_addr = address;
     apb_wdata = is_write ? word[31:0] : 32'h0;
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_enable = 1'b1;
     waited = 0;
     forever begin
-      #(pclk_quarter_ns);
+      #(apb_quarter_ns());
       if (apb_ready === 1'b1) begin
         break;
       end
       waited = waited + 1;
       if (waited >= APB_TIMEOUT) begin
-        fail("apb_timeout", $sformatf("stimulus line %0d: %s of 0x%03h has no apb_ready in %0d pclk cycles",
+        fail("apb_timeout", $sformatf("stimulus line %0d: %s of 0x%03h has no apb_ready in %0d APB clock cycles",
                                       line + 1, is_write ? "write" : "read", address, waited));
         finish_run();
       end
-      @(negedge pclk);
+      @(negedge apb_clock);
     end
     apb_accesses = apb_accesses + 1;
     if (apb_slverr !== word[44]) begin
@@ -790,7 +799,7 @@ module ellsworth_plt_tb;
       fail("apb_read_mismatch", $sformatf("stimulus line %0d: read of 0x%03h gave %h expected %h mask %h",
                                           line + 1, address, apb_rdata, word[31:0], mask));
     end
-    @(negedge pclk);
+    @(negedge apb_clock);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
@@ -839,7 +848,7 @@ module ellsworth_plt_tb;
     bit probe;
     cycles = int'(stimulus[line][31:0]);
     probe = cycles >= RESET_SETTLE + 2;
-    @(negedge pclk);
+    @(negedge apb_clock);
     presetn = 1'b0;
     for (int index = 0; index < cycles; index++) begin
       if (probe && index == RESET_SETTLE - 1) begin
@@ -855,7 +864,7 @@ module ellsworth_plt_tb;
         apb_sel = 1'b0;
         apb_enable = 1'b0;
       end
-      @(negedge pclk);
+      @(negedge apb_clock);
     end
     presetn = 1'b1;
     if (next_is_apb(line + 1)) begin
@@ -928,11 +937,14 @@ module ellsworth_plt_tb;
     if (pix_gap > 95) begin
       pix_gap = 95;
     end
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+    end
     ec_random = start_random(seed, 1);
     cost_random = start_random(seed, 2);
     pix_random = start_random(seed, 3);
-    $display("RUN test %s seed %0d ec_stall %0d cost_stall %0d pix_gap %0d", test_name, seed, ec_stall, cost_stall,
-             pix_gap);
+    $display("RUN test %s seed %0d ec_stall %0d cost_stall %0d pix_gap %0d test_mode %0d", test_name, seed, ec_stall,
+             cost_stall, pix_gap, test_mode);
     load_case();
     watchdog_cycles = run_budget();
 
@@ -940,7 +952,7 @@ module ellsworth_plt_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (POWER_ON_CYCLES) @(negedge clk);
-    @(negedge pclk);
+    @(negedge apb_clock);
     presetn = 1'b1;
     repeat (4) @(negedge clk);
     release_core_reset(0);
