@@ -1,0 +1,94 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+RTL_DIR ?= $(CURDIR)/rtl
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+CONFIG := $(CURDIR)/flow/config.mk
+RESULTS = $(BUILD)/results/asap7/ellsworth_plt/base
+STAMPS = $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/ellsworth_plt.toml
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CONFIG) \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(abspath $(BUILD)) \
+	PROJECT_DIR=$(CURDIR) \
+	RTL_DIR=$(RTL_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place cts route final signoff ci ci-flow clean FORCE
+
+all: final
+
+# STAGES
+# A stage runs again only when the content of its inputs changed: its stamp holds a hash of the previous
+# stage's stamp, its scripts, its sections of flow/config.mk, the tools and the make settings.
+TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null)
+
+section = awk -v names=' $(1) ' '/^\# [A-Z]+$$$$/ { name = $$$$2 } index(names, " " name " ")' $(CONFIG)
+
+# $(1) stage, $(2) previous stamp, $(3) input files, $(4) config sections, $(5) flow targets, $(6) result
+define stage
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@key=$$$$( { cat $(2) $(3); $(call section,$(4)); echo '$(TOOLS) $(NUM_CORES) $(DONT_USE)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$$$key" = "$$$$(cat $$@ 2>/dev/null)" ] && [ -f $(RESULTS)/$(6) ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $$@ && $(ORFS) $(5) && echo $$$$key > $$@; \
+	fi
+endef
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/enable_map.v constraints/func.sdc
+FLOORPLAN_INPUTS = flow/die.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unloaded.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
+GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/unloaded.tcl flow/pins.tcl flow/placement_checks.tcl
+PLACE_INPUTS = flow/port_buffers.tcl flow/timing_report.tcl
+CTS_INPUTS = flow/clock_prepare.tcl flow/clock_repair.tcl constraints/func.sdc
+FINAL_INPUTS = flow/final_report.tcl
+
+$(eval $(call stage,synth,,$(SYNTH_INPUTS),DESIGN SYNTHESIS,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,floorplan,$(STAMPS)/synth,$(FLOORPLAN_INPUTS),DESIGN FLOORPLAN,do-floorplan,2_floorplan.odb))
+$(eval $(call stage,global_place,$(STAMPS)/floorplan,$(GLOBAL_PLACE_INPUTS),DESIGN PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+$(eval $(call stage,place,$(STAMPS)/global_place,$(PLACE_INPUTS),DESIGN PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+$(eval $(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),DESIGN CTS,do-cts,4_cts.odb))
+$(eval $(call stage,route,$(STAMPS)/cts,,DESIGN ROUTING,do-route,5_route.odb))
+$(eval $(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds))
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+
+# SIGN-OFF
+# The own checks run even when the sign-off run fails, and make fails if any of them does.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v || status=1; \
+	$(PYTHON) scripts/four_state_sim.py || status=1; \
+	$(PYTHON) scripts/flat_timing.py $(RESULTS)/6_final.v || status=1; \
+	openroad -python -exit scripts/check_targets.py $(RESULTS)/6_final.odb \
+		$(BUILD)/signoff/ellsworth_plt/bench/run.test=workload.log || status=1; \
+	exit $$status
+
+# CI
+ci-flow: $(STAMPS)/global_place
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

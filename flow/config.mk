@@ -1,0 +1,81 @@
+# DESIGN
+export DESIGN_NAME = ellsworth_plt
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(RTL_DIR)/plt_pkg.sv $(filter-out %/plt_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+MACROS = fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# LVT gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner, and repair sees both ends.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The stock reports cost half a minute a stage. flow/timing_report.tcl gives the placement figures.
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2
+export KEEPOUT_SIZE = 25
+export KEEPOUT_HALO = 2
+export INGEST_COLUMN_WIDTH = 16
+export MACRO_CHANNEL_WIDTH = 20
+export RUN_COLUMN_WIDTH = 24
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/die.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_check.tcl
+export SCAN_FLOP_CELL = SDFH
+
+# PLACEMENT
+export SCAN_CHAINS = 16
+export SYNC_FIRST_STAGE = *first_stage*
+export PLACE_DENSITY = 0.62
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placement_checks.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/timing_report.tcl
+
+# CTS
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+
+# CHECKS
+# SLVT may take at most a quarter of the cells, which only scripts/check_floorplan.py checks.
+export SLVT_MAX_PERCENT = 25
