@@ -103,7 +103,8 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
      - high
      - Stage 3 reads from the macro recorded with its CU and has priority on the port. The next match only
        reads that macro, so it waits without changing the result.
-     - ``stalls`` (300-cycle hold before a 32-color record, then a two-color CU)
+     - ``predictor`` (holds of 480 to 1,000 cycles before a 32-color record, then a two-color CU, so that
+       the record's palette reads meet the next match)
    * - S4
      - Rows depend on cache evictions, so the same pixels give different palettes under different stalls.
      - high

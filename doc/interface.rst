@@ -333,7 +333,10 @@ Each reset acts on its own domain only.
        the reset values. An access in the first ``pclk`` cycle after release completes normally.
 
 A read of ``STATUS`` or ``ERRORS`` while the core is in reset completes at once with ``apb_slverr`` and
-data 0. That includes a read already waiting when the core reset starts.
+data 0. A read already waiting when the core reset starts completes the same way, unless the core had
+already taken its snapshot for that read. The read then completes normally with the snapshot, which
+holds the counters as they were before the reset. A reset that starts in the first access cycle always
+gives ``apb_slverr``, and from the second cycle on either outcome can occur.
 
 Shared resources
 ----------------

@@ -23,6 +23,7 @@ from plt_model import (
     OP_DRAIN,
     OP_EC_HOLD,
     OP_IDLE,
+    OP_READ_CORE_RESET,
     Block,
     CuTag,
     cluster_pass_one,
@@ -41,6 +42,9 @@ from plt_model import (
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SETTLE_CYCLES = 64
 FULL_MASK = 0xFFFF_FFFF
+
+# EC_HOLD cycles of the predictor contention pairs, counted from the drain before each pair
+CONTENTION_HOLDS = (480, 520, 560, 600, 640, 680, 720, 760, 1000)
 
 REGISTER_FIELDS = {
     "cluster_limit": ADDRESS_CLUSTER_LIMIT,
@@ -145,6 +149,16 @@ class Case:
     def core_reset_release(self):
         self.words.append(OP_CORE_RESET_RELEASE << 120)
         self.block.in_reset = False
+        self.settling = False
+
+    def read_core_reset(self, address, cycles):
+        block = self.block
+        block.core_reset()
+        block.in_reset = True
+        data, slverr = block.apb_read(address)
+        block.in_reset = False
+        self.words.append((OP_READ_CORE_RESET << 120) | (cycles << 96) | (FULL_MASK << 64) | (int(slverr) << 44)
+                          | (address << 32) | data)
         self.settling = False
 
     def apb_reset(self, cycles):
@@ -827,6 +841,25 @@ def core_reset_run():
     case.drain()
     require(case.read(ADDRESS_STATUS) == 3, "STATUS after hold")
     case.read(ADDRESS_ERRORS)
+
+    case.note("segment 4: a STATUS read with rst_n driven low in its first access cycle, while the read waits "
+              "for the core (slverr, data 0), the reset released 20 cycles after the read ends, then a "
+              "slice-start CU offered at once and a 32x32 CU")
+    case.read_core_reset(ADDRESS_STATUS, 20)
+    case.cu(text_picture(rng, 16, white, [ink, join_color(0, 0, 150)], 5), qp=20, slice_start=True)
+    case.cu(random_uses_picture(rng), qp=30)
+
+    case.note("segment 5: the same with an ERRORS read, after the first 30 beats of a 16x16 CU and with "
+              "CUs in flight (the rest of that CU is dropped); then a slice-start CU, a drain and STATUS "
+              "(1 record) and ERRORS reads")
+    cut = text_picture(rng, 16, white, [ink], 7)
+    case.cu(cut, qp=20, beats=range(30))
+    case.read_core_reset(ADDRESS_ERRORS, 10)
+    case.cu(cut, qp=20, beats=range(30, 64))
+    case.cu(text_picture(rng, 16, white, [ink], 8), qp=20, slice_start=True)
+    case.drain()
+    require(case.read(ADDRESS_STATUS) == 1, "STATUS after the read in reset")
+    case.read(ADDRESS_ERRORS)
     return case
 
 
@@ -1036,6 +1069,31 @@ def predictor_run():
     case.cu(text_picture(rng, 16, b, [c], 6), qp=22, slice_start=True, missing_first=True)
     case.cu(text_picture(rng, 16, a, [b], 6), qp=22)
     case.cu(text_picture(rng, 16, a, [c], 6), qp=22)
+    case.drain()
+
+    case.note("PRED_SIZE 64 again and two 16x16 CUs of 32 lattice colors each, so that 64 predictor entries are "
+              "in use from here on")
+    case.program(pred_size=64)
+    for offset in (18, 24):
+        case.cu(blocks(16, rng.sample(lattice_colors(offset), 32), 4, 2), qp=22)
+    require(len(case.block.predictor) == 64, "predictor full again")
+
+    holds = ", ".join(str(hold) for hold in CONTENTION_HOLDS)
+    case.note(f"{len(CONTENTION_HOLDS)} pairs, each after a drain: an EC_HOLD ({holds} cycles), a 16x16 CU of "
+              "32 lattice colors and a 16x16 CU of two of them. The first record's header leaves about 540 cycles "
+              "after the drain and its palette reads stop when the output queue is full. The match of the second "
+              "CU starts about 60 cycles later and reads 64 predictor entries from the macro that holds that "
+              "palette. The holds step across the match and the predictor fill, so the released palette reads "
+              "take that macro and the match waits. The longer holds end after the second CU has written the next "
+              "predictor, so the last palette reads go to the macro that is no longer current")
+    for number, hold in enumerate(CONTENTION_HOLDS):
+        case.drain()
+        case.ec_hold(hold)
+        colors = rng.sample(lattice_colors(2 * number), 32)
+        result = case.cu(blocks(16, colors, 4, 2), qp=22)
+        require(len(result.palette) == 32, "32-entry palette before the hold")
+        result = case.cu(blocks(16, [colors[3], colors[20]], 16, 8), qp=22)
+        require(result.beats[0] >> 19 & 0x7F == 64, "match over 64 entries")
     case.drain()
     return case
 

@@ -64,6 +64,7 @@ OP_EC_HOLD = 0x08
 OP_COST_HOLD = 0x09
 OP_CORE_RESET_HOLD = 0x0A
 OP_CORE_RESET_RELEASE = 0x0B
+OP_READ_CORE_RESET = 0x0C
 
 
 # COLORS
@@ -625,10 +626,7 @@ def replay(words):
             if slverr != bool((word >> 44) & 1):
                 raise ValueError(f"stimulus line {number + 1}: write response differs")
         elif op == OP_APB_READ:
-            data, slverr = block.apb_read((word >> 32) & 0xFFF)
-            mask = (word >> 64) & 0xFFFF_FFFF
-            if slverr != bool((word >> 44) & 1) or (data ^ low) & mask:
-                raise ValueError(f"stimulus line {number + 1}: read response differs")
+            check_read(block, word, number)
         elif op == OP_APB_RESET:
             block.apb_reset()
         elif op == OP_CORE_RESET:
@@ -638,7 +636,19 @@ def replay(words):
             block.in_reset = True
         elif op == OP_CORE_RESET_RELEASE:
             block.in_reset = False
+        elif op == OP_READ_CORE_RESET:
+            block.core_reset()
+            block.in_reset = True
+            check_read(block, word, number)
+            block.in_reset = False
     return block
+
+
+def check_read(block, word, number):
+    data, slverr = block.apb_read((word >> 32) & 0xFFF)
+    mask = (word >> 64) & 0xFFFF_FFFF
+    if slverr != bool((word >> 44) & 1) or (data ^ (word & 0xFFFF_FFFF)) & mask:
+        raise ValueError(f"stimulus line {number + 1}: read response differs")
 
 
 def format_ec(segment, last, data):

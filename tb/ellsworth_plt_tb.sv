@@ -15,6 +15,7 @@ module ellsworth_plt_tb;
   localparam logic [7:0] OP_COST_HOLD = 8'h09;
   localparam logic [7:0] OP_CORE_RESET_HOLD = 8'h0A;
   localparam logic [7:0] OP_CORE_RESET_RELEASE = 8'h0B;
+  localparam logic [7:0] OP_READ_CORE_RESET = 8'h0C;
 
   // LIMITS
   localparam int STIMULUS_DEPTH = 1 << 17;
@@ -365,10 +366,12 @@ module ellsworth_plt_tb;
     end
     segment_count = 1;
     for (int line = 0; line < stimulus_count; line++) begin
-      if (stimulus[line][127:120] == OP_CORE_RESET || stimulus[line][127:120] == OP_CORE_RESET_HOLD) begin
+      if (stimulus[line][127:120] == OP_CORE_RESET || stimulus[line][127:120] == OP_CORE_RESET_HOLD
+          || stimulus[line][127:120] == OP_READ_CORE_RESET) begin
         segment_count = segment_count + 1;
       end
-      if ($isunknown(stimulus[line]) || stimulus[line][127:120] == 8'h00 || stimulus[line][127:120] > 8'h0B) begin
+      if ($isunknown(stimulus[line]) || stimulus[line][127:120] == 8'h00
+          || stimulus[line][127:120] > OP_READ_CORE_RESET) begin
         fail("case_files", $sformatf("stimulus line %0d holds %h", line + 1, stimulus[line]));
       end
     end
@@ -422,6 +425,7 @@ module ellsworth_plt_tb;
         OP_BEAT: budget = budget + 20;
         OP_APB_WRITE, OP_APB_READ: budget = budget + 200;
         OP_APB_RESET: budget = budget + 10 * longint'(stimulus[line][31:0]) + 200;
+        OP_READ_CORE_RESET: budget = budget + longint'(stimulus[line][111:96]) + 200;
         OP_DRAIN: budget = budget + 10000;
         default: budget = budget + longint'(stimulus[line][31:0]) + 50;
       endcase
@@ -755,7 +759,8 @@ module ellsworth_plt_tb;
 
   // APB TRANSFERS
   // Starts with a setup phase at the current APB clock falling edge when aligned, else at the next one.
-  task automatic play_apb(input int line, input bit aligned);
+  // With reset_in_access, rst_n falls in the first access cycle, where a status read must still be waiting.
+  task automatic play_apb(input int line, input bit aligned, input bit reset_in_access);
     logic [127:0] word;
     bit is_write;
     logic [11:0] address;
@@ -778,6 +783,13 @@ module ellsworth_plt_tb;
     waited = 0;
     forever begin
       #(apb_quarter_ns());
+      if (reset_in_access && waited == 0) begin
+        if (apb_ready !== 1'b0) begin
+          fail("status_read_not_waiting", $sformatf("stimulus line %0d: read of 0x%03h ready %b in access cycle 1",
+                                                    line + 1, address, apb_ready));
+        end
+        start_core_reset();
+      end
       if (apb_ready === 1'b1) begin
         break;
       end
@@ -868,7 +880,7 @@ module ellsworth_plt_tb;
     end
     presetn = 1'b1;
     if (next_is_apb(line + 1)) begin
-      play_apb(line + 1, 1'b1);
+      play_apb(line + 1, 1'b1, 1'b0);
     end
   endtask
 
@@ -967,7 +979,7 @@ module ellsworth_plt_tb;
           play_beat(line);
         end
         OP_APB_WRITE, OP_APB_READ: begin
-          play_apb(line, 1'b0);
+          play_apb(line, 1'b0, 1'b0);
           @(negedge clk);
         end
         OP_IDLE: begin
@@ -997,6 +1009,11 @@ module ellsworth_plt_tb;
           repeat ((cycles > HOLD_SETTLE_CYCLES) ? cycles : HOLD_SETTLE_CYCLES) @(negedge clk);
         end
         OP_CORE_RESET_RELEASE: begin
+          release_core_reset(line + 1);
+        end
+        OP_READ_CORE_RESET: begin
+          play_apb(line, 1'b0, 1'b1);
+          repeat (int'(stimulus[line][111:96])) @(negedge clk);
           release_core_reset(line + 1);
         end
         default: begin
