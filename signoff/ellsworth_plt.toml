@@ -52,22 +52,22 @@ reason = "flops become scan flops after the floorplan and are stitched into 16 c
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.settings_send*", "u_apb.status_request*"]
+from = ["settings_send*", "status_request*"]
 reason = "settings request and status request, levels from the register-bus domain through plt_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings.settings_ack*", "u_settings.settings_want*", "u_settings.status_ack*", "u_settings.core_in_reset*"]
+from = ["settings_ack*", "settings_want*", "status_ack*", "core_in_reset*"]
 reason = "acknowledges, the settings request and the core reset flag, levels from the core through plt_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.settings_data*"]
+from = ["settings_data*"]
 reason = "the settings copy holds still while settings_send is high, and the core loads it only after that request has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings.status_data*"]
+from = ["status_data*"]
 reason = "the status snapshot holds still while status_ack is high, and the register bus reads it only after that acknowledge has passed its synchronizer"
 
 [[crossing]]
@@ -80,6 +80,12 @@ reason = "each reset enters its own domain through plt_reset_sync"
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test inputs held constant in each mode"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ec_data[63]"]
+reason = "the beat kinds run from 1 to 4, so the top bit of the kind field is always zero"
 
 # POWER
 [power]
