@@ -199,7 +199,10 @@ Units
 -----
 
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
-synchronizers sit behind wrappers.
+synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
+the frozen RTL gives 70,734 (run p1), against about 50,000 in the first estimate. The planned size is
+therefore about 71,000 cells. The histogram (four bank engines with their caches and queues) and the
+clustering unit (32 distance units, the fix-up, accumulators and dividers) take about 26,000 cells each.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +260,8 @@ Floorplan
 ---------
 
 The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization at the start. The
-macros take 5,187 um2.
+macros take 5,187 um2 and the synthesized standard cells about 10,340 um2 (run p1), so the instances take
+15,529 um2 and the core 33,724 um2. With a 2 um margin the die is 214.38 x 164.70 um (35,308 um2).
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +304,10 @@ specification's powers: 4 mW for each 256x128, 1.5 mW for each 256x34 and 256x32
 macro clocked every cycle, which gating the macro clocks by their enables keeps down. The feed points are
 the chip's bumps, 16 um pads at a 50 um pitch for each rail, fed where the M9 straps of their rail pass
 under each pad.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit fede0ef. Coverage by the bench is 99.3% of lines and 99.0% of branches, and
+the bench catches 27 of 30 drawn mutants over all modules and 18 of 20 in control logic. From here on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per flow run that reached a stage worth recording. Slack is in ps at the slow corner (setup) and
+the fast corner (hold), from the flow's own reports unless the row says sign-off. Area is standard-cell
+area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - t1
+     - after 810b192
+     - placement
+     - +79.8
+     - 0
+     - -80.6 (before the tree)
+     - 0
+     -
+     - 9,946 after synthesis
+     - trial runs during flow bring-up, first synthesis 68,762 cells
+   * - p1
+     - fede0ef, a338b42
+     - global route (detailed route running)
+     - -4.2 (scan enable only)
+     - -74
+     - +10.0
+     - 0
+     -
+     - 10,341 after synthesis
+     - `p1.rst <p1.rst>`_
+
+The layout picture in ``runs/layout.png`` is the placed p1 database, with the power grid hidden. The
+histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
+the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.

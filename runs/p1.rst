@@ -1,0 +1,82 @@
+Run p1: first pass of the full design through the flow
+======================================================
+
+RTL at commit fede0ef, flow at a338b42, ``make route NUM_CORES=8``. This is the first run of the whole flow
+from the committed scripts. It decided the outline and showed that the trial netlist closes timing at
+placement without RTL changes.
+
+Synthesis
+---------
+
+Yosys with read_slang maps at the slow corner with LVT first and RVT and SLVT allowed, with ABC mapping for
+delay and no adder map. It inserts ``ICGx1`` clock gates on every enable group of four flops or more.
+
+::
+
+   Chip area for module '\ellsworth_plt': 15393.963480
+       16006  4667.35   DFFHQNx1_ASAP7_75t_L
+         397  104.189   ICGx1_ASAP7_75t_R
+
+The netlist has 70,734 standard cells and the ten macros. The plan estimated about 50,000 cells. The
+first synthesis of the full RTL (trial run t1) gave 68,762, and the difference since comes from the
+repipelined clustering and histogram units. The planned size in the specification is therefore about
+71,000 cells, of which the histogram takes about 26,000 and the clustering unit about 26,600. SLVT cells
+are 13.1% of the total.
+
+Floorplan
+---------
+
+``flow/die.tcl`` sizes the core from the synthesized area at 46% and a 1.3:1 aspect ratio.
+
+::
+
+   Die 0 0 214.380 164.700, core 2.000 2.000 212.380 162.700
+   [INFO IFP-0102] Core area:                        33724.065 um^2
+   [INFO IFP-0103] Total instances area:             15528.681 um^2
+
+That is 46.05% at the start. After the scan swap and taps, global placement reads 47.2%.
+
+Placement
+---------
+
+Timing-driven global placement at a target density of 0.62, then repair at both corners. With ideal
+clocks the slow corner has 102.8 ps of setup slack on ``clk`` and no negative path. The worst register
+path is inside a histogram bank, from the probe result to the cache hit register, 813 ps of logic in 13
+levels (124 ps of slack). Hold before the tree is -11.2 ps on ``clk`` and -76.6 ps on ``pclk``, where the
+register-bus inputs meet the 100 ps hold uncertainty with a minimum input delay of 0.
+
+Clock tree and repair
+---------------------
+
+The tree is built with BUFx4 to BUFx12 and the SDC is sourced again on the built tree, so the port budgets
+count from the mean clock arrival. Repair then works at both corners with the platform's delay cells
+(HB) freed.
+
+::
+
+   tns max 0.0
+   worst slack max 3.2
+   worst slack min 9.0
+
+Hold repair added 5,186 cells (+4.7% of area). The delay cells cover most of it, because the scan links
+between neighbouring flops have almost no data delay.
+
+Global route
+------------
+
+No overflow on any layer. Repair after global routing left 25 setup endpoints at -4.2 ps, all on the
+``scan_en`` fan-out to the scan-enable pins, which the flow times with scan enable free so that the scan
+links get hold repair. Sign-off holds ``scan_en`` at 0 in ``func``, and the shift mode has a 10 ns
+period, so these paths do not reach sign-off.
+
+::
+
+   M2              727405        257316           35.37%             0 /  0 /  0
+   M3             1013456        317032           31.28%             0 /  0 /  0
+   Total          4459689        848845           19.03%             0 /  0 /  0
+
+Detailed route
+--------------
+
+The first detailed-routing iteration ended with 27,740 markers, mostly end-of-line keep-out, shorts and
+spacing on M2 and M3 around the dense standard-cell pin fields, at a peak of 27.7 GB on eight threads.
