@@ -27,7 +27,7 @@ area without macros.
      - 0
      -
      - 9,946 after synthesis
-     - trial runs during flow bring-up, first synthesis 68,762 cells
+     - `t1.rst <t1.rst>`_, first synthesis 68,762 cells
    * - p1
      - fede0ef, a338b42
      - global route (detailed route running)
