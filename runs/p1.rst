@@ -61,6 +61,26 @@ count from the mean clock arrival. Repair then works at both corners with the pl
 Hold repair added 5,186 cells (+4.7% of area). The delay cells cover most of it, because the scan links
 between neighbouring flops have almost no data delay.
 
+Scan chains
+-----------
+
+``flow/scan_stitch.tcl`` stitched the 16,006 scan flops into 16 chains after global placement.
+``scripts/scan_shift_sim.py`` shifted patterns through every chain of the netlist written from the
+clock-tree database (``4_cts.odb``):
+
+::
+
+   16006 flops, 16006 of them scan flops, responses read within 2010 cycles
+   chain  0  length  1001  inverting yes  PASS
+   ...
+   chain  6  length  1000  inverting no   PASS
+   ...
+   lengths 1000 to 1001: PASS
+   scan shift: PASS
+
+Chains 0 to 5 hold 1,001 flops and invert, chains 6 to 15 hold 1,000 and do not. ``scripts/flat_timing.py``
+on the same netlist found one level with 86,829 kit cells and the ten macros.
+
 Global route
 ------------
 
