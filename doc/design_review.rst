@@ -31,7 +31,7 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
      - high
      - Distances to every color in flight are computed beside the tree and selected by opening order at
        the decision, in the same ten cycles.
-     - ``cluster``, ``test_fixup_joins_earlier_seed``
+     - ``cluster``, ``test_seed_rule_puts_third_color_in_entry_0``
    * - R3
      - After a slice start, the 16x16 candidates of a 32x32 area are matched against the 32x32 palette,
        which a decoder coding four 16x16 CUs never holds.
@@ -43,12 +43,12 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
      - At QP 0 a component of 255 quantizes to 408, which a 24-bit write-back stores as 152.
      - medium
      - Escapes are written back and sent as three 9-bit components.
-     - ``escapes``, ``test_escape_qp0_255``
+     - ``escapes``, ``test_quantize_values``
    * - R5
      - A probe bound with a stash rejects a 13-color CU whose colors share one home row.
      - medium
      - No stash. A color probes until it finds its bin or a free row, which always succeeds at 256 colors.
-     - ``cluster``, ``test_shared_home_row_is_coded``
+     - ``cluster``, ``test_shared_home_row_is_palette_coded``
    * - R6
      - After an even number of writes a core reset leaves request and acknowledge equal, so the core runs
        on defaults. A beat right after the reset starts a CU before the copy lands.
@@ -90,7 +90,7 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
        divided by a count of zero.
      - medium
      - An entry with no pass-2 colors is dropped and the rest renumbered without gaps.
-     - ``cluster``, ``test_empty_pass2_entry_dropped``
+     - ``cluster``, ``test_pass_two_entry_without_colors_is_dropped``
    * - S2
      - After an escape-heavy vertical CU the run unit holds the CU-buffer port until about cycle 1,030,
        leaving the histogram about 630 cycles.
