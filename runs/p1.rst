@@ -100,3 +100,19 @@ Detailed route
 
 The first detailed-routing iteration ended with 27,740 markers, mostly end-of-line keep-out, shorts and
 spacing on M2 and M3 around the dense standard-cell pin fields, at a peak of 27.7 GB on eight threads.
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4 ...
+   Short                0   2843    116    647     26    311
+   eolKeepOut           0   6759      0    944      0    541
+   [INFO DRT-0199]   Number of violations = 27740.
+   ...
+   [INFO DRT-0199]   Number of violations = 3413.
+
+The second iteration took 3,413 markers down from 27,740, but the two iterations took 34 and 45 minutes.
+Global routing left M4 to M7 at 20% of their capacity or less while M2 and M3 ran at 31 to 35%, and about
+13,000 of the 81,500 cells after the tree are hold cells (8,119 delay cells and most of the 5,855
+buffers), most of them on the scan links. The next run should push signal wires up with global-route
+adjustments on M2 and M3 and route with more threads. Stitching the chains within clock-tree clusters
+would shorten the skew that the scan links have to absorb and so cut the hold cells.
