@@ -30,12 +30,12 @@ area without macros.
      - `t1.rst <t1.rst>`_, first synthesis 68,762 cells
    * - p1
      - fede0ef, a338b42
-     - global route (detailed route running)
+     - detailed route, stopped at 2,631 markers
      - -4.2 (scan enable only)
      - -74
      - +10.0
      - 0
-     -
+     - 2,631 (router)
      - 10,341 after synthesis
      - `p1.rst <p1.rst>`_
 

@@ -109,8 +109,11 @@ spacing on M2 and M3 around the dense standard-cell pin fields, at a peak of 27.
    [INFO DRT-0199]   Number of violations = 27740.
    ...
    [INFO DRT-0199]   Number of violations = 3413.
+   [INFO DRT-0199]   Number of violations = 2631.
 
-The second iteration took 3,413 markers down from 27,740, but the two iterations took 34 and 45 minutes.
+The second iteration took the markers from 27,740 to 3,413 and the third to 2,631, at 34, 45 and 32
+minutes an iteration, so the router converges slowly. The run was stopped in its fourth iteration and
+reached no routed database.
 Global routing left M4 to M7 at 20% of their capacity or less while M2 and M3 ran at 31 to 35%, and about
 13,000 of the 81,500 cells after the tree are hold cells (8,119 delay cells and most of the 5,855
 buffers), most of them on the scan links. The next run should push signal wires up with global-route
