@@ -20,7 +20,7 @@ the run that made it. Runs are described in [runs/README.rst](runs/README.rst).
 | APB clock | 200 MHz, asynchronous, 100 ps | met after the clock tree (flow estimate) | p1 |
 | Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.05% | p1 |
 | Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside after global placement | `scripts/check_floorplan.py` in CI, commit 7d2bc42 |
-| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation passes; 397 clock gates | p1 |
+| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation passes, 397 clock gates | p1 |
 | SLVT share | at most 25% of cells | 13.1% after synthesis | p1 |
 | Cells | about 71,000 planned (first estimate 50,000) | 70,734 after synthesis, ten macros | p1 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 1902a5e |
