@@ -31,7 +31,7 @@ area without macros.
    * - p1
      - fede0ef, a338b42
      - detailed route, stopped at 2,631 markers
-     - -4.2 (scan enable only)
+     - -4.2 (global route)
      - -74
      - +10.0
      - 0

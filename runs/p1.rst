@@ -84,10 +84,11 @@ on the same netlist found one level with 86,829 kit cells and the ten macros.
 Global route
 ------------
 
-No overflow on any layer. Repair after global routing left 25 setup endpoints at -4.2 ps, all on the
-``scan_en`` fan-out to the scan-enable pins, which the flow times with scan enable free so that the scan
-links get hold repair. Sign-off holds ``scan_en`` at 0 in ``func``, and the shift mode has a 10 ns
-period, so these paths do not reach sign-off.
+No overflow on any layer. Repair after global routing left 25 setup endpoints with -74 ps in all and a
+worst of -4.2 ps, at the scan-enable pin of a register-bus synchronizer. The flow times the ``scan_en``
+fan-out because it leaves scan enable free so that the scan links get hold repair. Sign-off holds
+``scan_en`` at 0 in ``func``, and the shift mode has a 10 ns period. The other 24 endpoints were not
+listed by the repair report and were not looked at.
 
 ::
 
