@@ -79,7 +79,9 @@ clock-tree database (``4_cts.odb``):
    scan shift: PASS
 
 Chains 0 to 5 hold 1,001 flops and invert, chains 6 to 15 hold 1,000 and do not. ``scripts/flat_timing.py``
-on the same netlist found one level with 86,829 kit cells and the ten macros.
+on the same netlist found one level with 86,829 kit cells and the ten macros. ``scripts/four_state_sim.py``
+on the frozen RTL passed: every control output is known from the third cycle after reset, while
+``ec_data`` stays unknown until the first record, since it is a data output that nothing resets.
 
 Global route
 ------------
