@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 RTL_DIR ?= $(CURDIR)/rtl
 NUM_CORES ?= 8
+# Detailed routing takes most of the run and gets twelve threads. Each stage's thread count is part of its
+# key, since a run repeats exactly only at a fixed count.
+ROUTE_CORES ?= 12
 PYTHON ?= python3
 
 CONFIG := $(CURDIR)/flow/config.mk
@@ -18,10 +21,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(BUILD)) \
 	PROJECT_DIR=$(CURDIR) \
 	RTL_DIR=$(RTL_DIR) \
-	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts route final signoff ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff ci ci-flow clean FORCE
 
 all: final
 
@@ -32,15 +34,16 @@ TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null)
 
 section = awk -v names=' $(1) ' '/^\# [A-Z]+$$$$/ { name = $$$$2 } index(names, " " name " ")' $(CONFIG)
 
-# $(1) stage, $(2) previous stamp, $(3) input files, $(4) config sections, $(5) flow targets, $(6) result
+# $(1) stage, $(2) previous stamp, $(3) input files, $(4) config sections, $(5) flow targets, $(6) result,
+# $(7) threads
 define stage
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@key=$$$$( { cat $(2) $(3); $(call section,$(4)); echo '$(TOOLS) $(NUM_CORES) $(DONT_USE)'; } | sha256sum | cut -d' ' -f1 ); \
+	@key=$$$$( { cat $(2) $(3); $(call section,$(4)); echo '$(TOOLS) $(7) $(DONT_USE)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$$$key" = "$$$$(cat $$@ 2>/dev/null)" ] && [ -f $(RESULTS)/$(6) ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
-		rm -f $$@ && $(ORFS) $(5) && echo $$$$key > $$@; \
+		rm -f $$@ && $(ORFS) NUM_CORES=$(7) $(5) && echo $$$$key > $$@; \
 	fi
 endef
 
@@ -50,20 +53,23 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unloa
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/unloaded.tcl flow/pins.tcl flow/placement_checks.tcl
 PLACE_INPUTS = flow/port_buffers.tcl flow/timing_report.tcl
 CTS_INPUTS = flow/clock_prepare.tcl flow/clock_repair.tcl constraints/func.sdc
+GRT_INPUTS = flow/global_route.tcl
 FINAL_INPUTS = flow/final_report.tcl
 
-$(eval $(call stage,synth,,$(SYNTH_INPUTS),DESIGN SYNTHESIS,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
-$(eval $(call stage,floorplan,$(STAMPS)/synth,$(FLOORPLAN_INPUTS),DESIGN FLOORPLAN,do-floorplan,2_floorplan.odb))
-$(eval $(call stage,global_place,$(STAMPS)/floorplan,$(GLOBAL_PLACE_INPUTS),DESIGN PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
-$(eval $(call stage,place,$(STAMPS)/global_place,$(PLACE_INPUTS),DESIGN PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
-$(eval $(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),DESIGN CTS,do-cts,4_cts.odb))
-$(eval $(call stage,route,$(STAMPS)/cts,,DESIGN ROUTING,do-route,5_route.odb))
-$(eval $(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds))
+$(eval $(call stage,synth,,$(SYNTH_INPUTS),DESIGN SYNTHESIS,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,$(NUM_CORES)))
+$(eval $(call stage,floorplan,$(STAMPS)/synth,$(FLOORPLAN_INPUTS),DESIGN FLOORPLAN,do-floorplan,2_floorplan.odb,$(NUM_CORES)))
+$(eval $(call stage,global_place,$(STAMPS)/floorplan,$(GLOBAL_PLACE_INPUTS),DESIGN PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,$(NUM_CORES)))
+$(eval $(call stage,place,$(STAMPS)/global_place,$(PLACE_INPUTS),DESIGN PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,$(NUM_CORES)))
+$(eval $(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),DESIGN CTS,do-cts,4_cts.odb,$(NUM_CORES)))
+$(eval $(call stage,grt,$(STAMPS)/cts,$(GRT_INPUTS),DESIGN ROUTING,do-5_1_grt,5_1_grt.odb,$(NUM_CORES)))
+$(eval $(call stage,route,$(STAMPS)/grt,,DESIGN ROUTING DETAILROUTE,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ROUTE_CORES)))
+$(eval $(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds,$(NUM_CORES)))
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
 cts: $(STAMPS)/cts
+grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 final: $(STAMPS)/final
 

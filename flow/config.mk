@@ -72,6 +72,12 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# DETAILROUTE
+# Iterations after the third work only around the remaining markers. A route that has not converged by the
+# twentieth is stopped there, and its markers go to the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
