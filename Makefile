@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 # Detailed routing takes most of the run and gets twelve threads. Each stage's thread count is part of its
 # key, since a run repeats exactly only at a fixed count.
 ROUTE_CORES ?= 12
+SIGNOFF_CORES ?= 14
 PYTHON ?= python3
 
 CONFIG := $(CURDIR)/flow/config.mk
@@ -77,7 +78,7 @@ final: $(STAMPS)/final
 # The own checks run even when the sign-off run fails, and make fails if any of them does.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v || status=1; \
 	$(PYTHON) scripts/four_state_sim.py || status=1; \

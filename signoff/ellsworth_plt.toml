@@ -1,5 +1,7 @@
 include = "signoff/ellsworth_plt.limits.toml"
 design = "design.json"
+# At 87,000 cells after the tree the layout checks take several times a small block's time.
+patience = 4
 
 [files]
 synth = "build/results/asap7/ellsworth_plt/base/1_2_yosys.v"

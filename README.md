@@ -65,8 +65,12 @@ tests, the flow through global placement, `signoff run --early` on the placed da
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
-    make synth floorplan place cts route final
+    make synth floorplan place cts grt route final
     make signoff        # everything to GDS, then the sign-off run and the own checks
+
+Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`) and the sign-off
+run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it runs the stage again.
+Detailed routing peaks at about 24 GB.
 
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
