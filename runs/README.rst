@@ -38,7 +38,17 @@ area without macros.
      - 2,631 (router)
      - 10,341 after synthesis
      - `p1.rst <p1.rst>`_
+   * - p2
+     - fede0ef, bc535ca
+     - GDS and sign-off (SIGNOFF FAIL: slack, clocks, electrical, record)
+     - +33.9 (sign-off, SS)
+     - 0
+     - -552 (sign-off, shift, SS); -3.7 (func, SS)
+     - 0
+     - 0 (router and sign-off deck)
+     - 13,030 (sign-off, after routing)
+     - `p2.rst <p2.rst>`_
 
-The layout picture in ``runs/layout.png`` is the placed p1 database, with the power grid hidden. The
+The layout picture in ``runs/layout.png`` is the routed p2 database, with the power grid hidden. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
 the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.

@@ -7,27 +7,35 @@ record to the entropy coder and an estimated bit cost to mode decision. This rep
 `ellsworth_plt`, taken as one flat ASAP7 block at 1.0 GHz with ten fakeram macros: RTL, testbench, Python
 model, constraints, the Tcl flow and the sign-off configuration.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off yet**. The table gives each target against the latest measured figure, with
-the run that made it. Runs are described in [runs/README.rst](runs/README.rst).
+The block is **not signed off yet**. Its first full pass (run p2) reached GDS, and `signoff run` gave
+SIGNOFF FAIL on hold, clock slew and data slew; every failing item is listed in `signoff/pending`. The
+table gives each target against the latest measured figure, with the run that made it. Runs are
+described in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, commit 1902a5e |
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +3.2 ps after the clock tree (flow estimate) | p1 |
-| Hold | met at FF, 8 ps uncertainty | +9.0 ps after the clock tree (flow estimate) | p1 |
-| APB clock | 200 MHz, asynchronous, 100 ps | met after the clock tree (flow estimate) | p1 |
-| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.05% | p1 |
-| Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside after global placement | `scripts/check_floorplan.py` in CI, commit 7d2bc42 |
-| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation passes, 397 clock gates | p1 |
-| SLVT share | at most 25% of cells | 13.1% after synthesis | p1 |
-| Cells | about 71,000 planned (first estimate 50,000) | 70,734 after synthesis, ten macros | p1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 1902a5e |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | `signoff --only coverage`, commit 1902a5e |
-| Routing | no DRC marker, M1 to M7 for signals | detailed routing not finished | p1 |
-| IR drop | within 2% per rail | not measured yet | |
-| DRC, LVS | no error beyond a stock block's | not run yet | |
+| Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal, p2 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +33.9 ps at SS | sign-off, p2 |
+| Hold, func | met at every corner, 8 ps uncertainty | -3.7 ps at SS, 2 endpoints; -3.6 ps at FF, 5 endpoints | sign-off, p2 (open) |
+| Hold, shift | met at every corner | -552 ps at SS, 109 endpoints, scan paths into the register-bus domain | sign-off, p2 (open) |
+| APB clock | 200 MHz, asynchronous, 100 ps | met in func at every corner | sign-off, p2 |
+| Clock slew | at most 60 ps at TT | 110.8 ps on 30 clock pins | sign-off, p2 (open) |
+| Data slew | at most 0.32 ns | 0.414 ns at SS on the SRAM clock-gate outputs | sign-off, p2 (open) |
+| Port clock arrival | within 5% of the period of the mean | 39.7 ps (sign-off, SS); 51 ps (own check, flow SPEF) | p2 (own check open) |
+| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 54.0% after routing | p2 |
+| Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside | `scripts/check_targets.py`, p2 |
+| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation of the final netlist passes, 397 clock gates | p2 |
+| SLVT share | at most 25% of cells | 8.1% of 81,661 cells | `scripts/check_targets.py`, p2 |
+| Cells | about 71,000 planned (first estimate 50,000) | 70,734 after synthesis, ten macros | p1, p2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off, p2 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, p2 |
+| Routing | no DRC marker, M1 to M7 for signals | 0 router markers, 0 deck markers beyond stock rules, nothing above M7 | sign-off, p2 |
+| IR drop | within 2% per rail | 1.41% VDD, 1.37% VSS at 52.7 mW | sign-off, p2 |
+| DRC, LVS | no error beyond a stock block's | none | sign-off, p2 |
+
+Run p2 is RTL commit fede0ef with the flow at commit bc535ca.
 
 The RTL is frozen as it stands at commit fede0ef. The outline that 46% starting utilization gives is a
 die of 214.38 x 164.70 um (35,308 um2) around a core of 33,724 um2.
@@ -75,3 +83,19 @@ Detailed routing peaks at about 24 GB.
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
 compares them with the model.
+
+## Own checks
+
+`make signoff` runs these after the sign-off command, on the final database and netlist; each was seen to
+fail once on a bad input (doc/checks.rst):
+
+- `scripts/check_floorplan.py`: outline, pin sides, macro places and the keep-out;
+- `scripts/scan_shift_sim.py`: shifts patterns through all 16 chains of the netlist in Verilator;
+- `scripts/four_state_sim.py`: an Icarus run in which no control output is unknown after reset;
+- `scripts/flat_timing.py`: the block is flat, with one level. The script states that there is one level
+  and which netlist and module it joined, since there is no hierarchy of hardened blocks to time across;
+- `scripts/check_targets.py`: utilization against the core outline, the SLVT share, clock arrival at the
+  port registers, the keep-out, pin sides and the CU interval from the sustained workload.
+
+The lock check of `signoff run` compares the project's copy of the specification's limits with their
+source folder beside the checkout; from a checkout elsewhere it has nothing to compare and reads N/A.
