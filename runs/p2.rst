@@ -19,6 +19,22 @@ were shorts and end-of-line spacing on M2 and M3 among the standard-cell pins. F
 - global routing is a stage of its own (``make grt``), so that it can be judged before detailed routing;
 - detailed routing runs on twelve threads and stops after twenty iterations at most.
 
+Clock tree
+----------
+
+The tree is the one of run p1, built again with the same result. Read from the sign-off extraction at SS
+(OpenSTA ``report_clock_latency`` on the final database, func):
+
+::
+
+   clk    rise latency 329.2 to 493.5 ps, skew 164.2 ps
+   pclk   rise latency 128.9 to 220.2 ps, skew  91.3 ps
+
+At the 209 port registers that ``scripts/check_targets.py`` counts, insertion runs from 393 to 455 ps
+around a mean of 404 ps (flow SPEF); sign-off's port-skew item finds at most 39.7 ps from the mean on
+``clk`` and 38.1 ps on ``pclk``. Hold repair put 5,186 cells in after the tree and 191 after global
+routing. The 16 scan chains are those of run p1 (six of 1,001 flops, ten of 1,000).
+
 Global route
 ------------
 
