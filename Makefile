@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route final signoff ci ci-flow clean FORCE
+.PHONY: all synth floorplan place cts shift_hold grt route final signoff ci ci-flow clean FORCE
 
 all: final
 
@@ -54,6 +54,7 @@ FLOORPLAN_INPUTS = flow/die.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unloa
 GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/unloaded.tcl flow/pins.tcl flow/placement_checks.tcl
 PLACE_INPUTS = flow/port_buffers.tcl flow/timing_report.tcl
 CTS_INPUTS = flow/clock_prepare.tcl flow/clock_repair.tcl constraints/func.sdc
+SHIFT_HOLD_INPUTS = flow/shift_hold.tcl constraints/shift.sdc
 GRT_INPUTS = flow/global_route.tcl
 FINAL_INPUTS = flow/final_report.tcl
 
@@ -61,8 +62,10 @@ $(eval $(call stage,synth,,$(SYNTH_INPUTS),DESIGN SYNTHESIS,do-yosys-canonicaliz
 $(eval $(call stage,floorplan,$(STAMPS)/synth,$(FLOORPLAN_INPUTS),DESIGN FLOORPLAN,do-floorplan,2_floorplan.odb,$(NUM_CORES)))
 $(eval $(call stage,global_place,$(STAMPS)/floorplan,$(GLOBAL_PLACE_INPUTS),DESIGN PLACEMENT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,$(NUM_CORES)))
 $(eval $(call stage,place,$(STAMPS)/global_place,$(PLACE_INPUTS),DESIGN PLACEMENT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb,$(NUM_CORES)))
-$(eval $(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),DESIGN CTS,do-cts,4_cts.odb,$(NUM_CORES)))
-$(eval $(call stage,grt,$(STAMPS)/cts,$(GRT_INPUTS),DESIGN ROUTING,do-5_1_grt,5_1_grt.odb,$(NUM_CORES)))
+$(eval $(call stage,cts,$(STAMPS)/place,$(CTS_INPUTS),DESIGN CTS,do-4_1_cts,4_1_cts.odb,$(NUM_CORES)))
+# Shift-mode hold repair reads 4_1_cts.odb and writes 4_cts.odb, which global routing reads.
+$(eval $(call stage,shift_hold,$(STAMPS)/cts,$(SHIFT_HOLD_INPUTS),DESIGN CTS,run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold,4_cts.odb,$(NUM_CORES)))
+$(eval $(call stage,grt,$(STAMPS)/shift_hold,$(GRT_INPUTS),DESIGN ROUTING,do-5_1_grt,5_1_grt.odb,$(NUM_CORES)))
 $(eval $(call stage,route,$(STAMPS)/grt,,DESIGN ROUTING DETAILROUTE,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(ROUTE_CORES)))
 $(eval $(call stage,final,$(STAMPS)/route,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds,$(NUM_CORES)))
 
@@ -70,6 +73,7 @@ synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
 cts: $(STAMPS)/cts
+shift_hold: $(STAMPS)/shift_hold
 grt: $(STAMPS)/grt
 route: $(STAMPS)/route
 final: $(STAMPS)/final
