@@ -48,6 +48,16 @@ area without macros.
      - 0 (router and sign-off deck)
      - 13,030 (sign-off, after routing)
      - `p2.rst <p2.rst>`_
+   * - e1
+     - p2's database, script not committed
+     - ECO detailed route, stopped in its first iteration
+     - +33.9 (before the edits)
+     - 0
+     - +5.0 (func, estimated, before routing)
+     - -
+     - 858,003 at 30% of the first iteration
+     - -
+     - `e1.rst <e1.rst>`_
 
 The layout picture in ``runs/layout.png`` is the routed p2 database, with the power grid hidden. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at

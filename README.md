@@ -73,10 +73,12 @@ tests, the flow through global placement, `signoff run --early` on the placed da
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
-    make synth floorplan place cts grt route final
+    make synth floorplan place cts shift_hold grt route final
     make signoff        # everything to GDS, then the sign-off run and the own checks
 
-Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`) and the sign-off
+`shift_hold` is a session of its own after the clock tree that times the scan shift mode as sign-off does
+and repairs its hold, since the flow's other stages time only the functional mode. Detailed routing runs
+on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`) and the sign-off
 run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it runs the stage again.
 Detailed routing peaks at about 24 GB.
 
