@@ -58,7 +58,17 @@ area without macros.
      - 858,003 at 30% of the first iteration
      - -
      - `e1.rst <e1.rst>`_
+   * - p3
+     - fede0ef, c7ed99b
+     - GDS and sign-off (SIGNOFF FAIL: slack, clocks, and stale pending rows)
+     - +32.1 (sign-off, SS)
+     - 0
+     - -205 (sign-off, shift, SS); -7.4 (func, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 13,062 (sign-off, after routing)
+     - `p3.rst <p3.rst>`_
 
-The layout picture in ``runs/layout.png`` is the routed p2 database, with the power grid hidden. The
+The layout picture in ``runs/layout.png`` is the routed p3 database, with the power grid hidden. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
 the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.

@@ -43,3 +43,61 @@ after global routing resized one cell for the one setup endpoint below zero and 
 separate timing run on this database (slow corner, placement-estimated parasitics, scan enable held at 0)
 again reads -12.0 ps at the clock gate ``_118844_`` fed from ``cost_ready``, the path that p2's sign-off
 run, with routed parasitics, found at +140 ps at TT and not among the worst at SS.
+
+Detailed route
+--------------
+
+::
+
+   iteration  markers  minutes
+   0           21,221    26.0
+   1            2,259    39.8
+   2            1,381    22.8
+   3               33    11.2
+   4                8     1.0
+   5                8     0.9
+   6                0     5.9
+
+No marker after 108 minutes on twelve threads, at a peak of 31 GB, and no antenna violation. The
+standard-cell area is 18,406 um2, 55% of the core, against 18,373 um2 in p2. The layout picture
+``runs/layout.png`` is this routed database with the power grid hidden.
+
+Sign-off
+--------
+
+``make final`` streamed the GDS, then ``signoff run signoff/ellsworth_plt.toml --record -j 12`` ran from
+the checkout while the own scripts ran beside it, as ``make signoff`` runs them. The pending rows were
+still p2's, so the run also failed on rows under which nothing failed any more:
+
+::
+
+   FAIL  electrical   13 of 19 items passed   (only the six stale pending rows)
+   FAIL  slack        32 of 38 items passed
+   FAIL  clocks       10 of 15 items passed
+   figures: cell_area_um2=13062 wire_length_um=4.8627e+05 power_mw=52.641 setup_slack_ns=0.03206
+            hold_slack_ns=-0.20517
+   SIGNOFF FAIL ellsworth_plt (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Against p2:
+
+- data slew: met at every corner in both modes (p2: 0.414 ns at SS);
+- clock slew at TT: met (p2: 110.8 ps on 30 pins);
+- hold in func: met at SS and TT; -7.4 ps at FF on 3 endpoints, worst ``u_output.record_cost[11]`` to
+  ``cost_data[11]``;
+- hold in shift: -205 ps at SS on 14 endpoints, -148 ps at TT on 17, -116 ps at FF on 23, worst
+  ``scan_in[5]`` to ``settings_data[18]/SI`` (p2: -552 ps on 109). The shift-hold stage's placement
+  estimate had read these paths repaired;
+- port clock arrival on ``clk``: 77.9 ps from the mean at SS on 8 of 236 port registers, 60.1 ps at TT,
+  50.06 ps at FF, worst ``cost_data[11]`` (p2: 39.7 ps, met). The leaf buffers that cured the clock slew
+  sit in front of output-port registers of the cost interface and clock them later;
+- setup +32.1 ps at SS; IR drop 1.41% VDD and 1.37% VSS; DRC, LVS, routing, power, gatesim, equiv, rtl,
+  mutants and coverage pass as in p2.
+
+Own scripts: floorplan, scan shift (16 chains of the final netlist), four-state and flat timing pass;
+``check_targets.py`` passes utilization (54.1% final), SLVT (8.1% of 81,825 cells), keep-out, pin sides
+and the CU interval (1,674), and fails port clock arrival at 89 ps from the mean (at most 50).
+
+``signoff/pending`` now lists p3's misses, and ``runs/signoff.csv`` holds p3's figures. What p3 leaves
+for the next run: the leaf buffers must not delay port registers, and the scan-in paths into the
+register-bus domain need their hold repaired on routed parasitics, which the ECO stage on the routed
+database is to do.

@@ -9,33 +9,35 @@ model, constraints, the Tcl flow and the sign-off configuration.
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off yet**. Its first full pass (run p2) reached GDS, and `signoff run` gave
-SIGNOFF FAIL on hold, clock slew and data slew; every failing item is listed in `signoff/pending`. The
-table gives each target against the latest measured figure, with the run that made it. Runs are
-described in [runs/README.rst](runs/README.rst).
+The block is **not signed off yet**. Its first full pass (run p2) and the run after it (p3) reached GDS;
+`signoff run` on p3 still fails on hold in the scan shift mode, on one hold path at FF and on clock
+arrival at some output-port registers. Every open item is listed in `signoff/pending`. The table gives
+each target against the latest measured figure, with the run that made it. Runs are described in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal, p2 |
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +33.9 ps at SS | sign-off, p2 |
-| Hold, func | met at every corner, 8 ps uncertainty | -3.7 ps at SS, 2 endpoints; -3.6 ps at FF, 5 endpoints | sign-off, p2 (open) |
-| Hold, shift | met at every corner | -552 ps at SS, 109 endpoints, scan paths into the register-bus domain | sign-off, p2 (open) |
-| APB clock | 200 MHz, asynchronous, 100 ps | met in func at every corner | sign-off, p2 |
-| Clock slew | at most 60 ps at TT | 110.8 ps on 30 clock pins | sign-off, p2 (open) |
-| Data slew | at most 0.32 ns | 0.414 ns at SS on the SRAM clock-gate outputs | sign-off, p2 (open) |
-| Port clock arrival | within 5% of the period of the mean | 39.7 ps (sign-off, SS); 51 ps (own check, flow SPEF) | p2 (own check open) |
-| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 54.0% after routing | p2 |
-| Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside | `scripts/check_targets.py`, p2 |
-| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation of the final netlist passes, 397 clock gates | p2 |
-| SLVT share | at most 25% of cells | 8.1% of 81,661 cells | `scripts/check_targets.py`, p2 |
-| Cells | about 71,000 planned (first estimate 50,000) | 70,734 after synthesis, ten macros | p1, p2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off, p2 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, p2 |
-| Routing | no DRC marker, M1 to M7 for signals | 0 router markers, 0 deck markers beyond stock rules, nothing above M7 | sign-off, p2 |
-| IR drop | within 2% per rail | 1.41% VDD, 1.37% VSS at 52.7 mW | sign-off, p2 |
-| DRC, LVS | no error beyond a stock block's | none | sign-off, p2 |
+| Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal, p3 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +32.1 ps at SS | sign-off, p3 |
+| Hold, func | met at every corner, 8 ps uncertainty | met at SS and TT; -7.4 ps at FF, 3 endpoints | sign-off, p3 (open) |
+| Hold, shift | met at every corner | -205 ps at SS, 14 endpoints, scan-in paths into the register-bus domain | sign-off, p3 (open) |
+| APB clock | 200 MHz, asynchronous, 100 ps | met in func at every corner | sign-off, p3 |
+| Clock slew | at most 60 ps at TT | met | sign-off, p3 |
+| Data slew | at most 0.32 ns | met | sign-off, p3 |
+| Port clock arrival | within 5% of the period of the mean | 77.9 ps at SS on 8 of 236 port registers (sign-off); 89 ps (own check) | p3 (open) |
+| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 54.1% after routing | p3 |
+| Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside | `scripts/check_targets.py`, p3 |
+| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation of the final netlist passes, 397 clock gates | p3 |
+| SLVT share | at most 25% of cells | 8.1% of 81,825 cells | `scripts/check_targets.py`, p3 |
+| Cells | about 71,000 planned (first estimate 50,000) | 70,734 after synthesis, ten macros | p1 to p3 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off, p3 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off, p3 |
+| Routing | no DRC marker, M1 to M7 for signals | 0 router markers, 0 deck markers beyond stock rules, nothing above M7 | sign-off, p3 |
+| IR drop | within 2% per rail | 1.41% VDD, 1.37% VSS at 52.6 mW | sign-off, p3 |
+| DRC, LVS | no error beyond a stock block's | none | sign-off, p3 |
 
-Run p2 is RTL commit fede0ef with the flow at commit bc535ca.
+Run p3 is RTL commit fede0ef with the flow at commit c7ed99b; run p2, the first full pass, used the flow
+at commit bc535ca.
 
 The RTL is frozen as it stands at commit fede0ef. The outline that 46% starting utilization gives is a
 die of 214.38 x 164.70 um (35,308 um2) around a core of 33,724 um2.
