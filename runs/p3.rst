@@ -97,7 +97,19 @@ Own scripts: floorplan, scan shift (16 chains of the final netlist), four-state 
 ``check_targets.py`` passes utilization (54.1% final), SLVT (8.1% of 81,825 cells), keep-out, pin sides
 and the CU interval (1,674), and fails port clock arrival at 89 ps from the mean (at most 50).
 
-``signoff/pending`` now lists p3's misses, and ``runs/signoff.csv`` holds p3's figures. What p3 leaves
+``signoff/pending`` now lists p3's misses, and ``runs/signoff.csv`` holds p3's figures. A run of the
+checks concerned with the new rows, ``signoff run --only slack,clocks,electrical,record``, on the same
+database:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        32 of 36 items passed
+   OPEN  clocks       10 of 13 items passed
+   PASS  record       4 of 4 items passed
+   SIGNOFF PARTIAL ellsworth_plt (not signed off): 2 passed; open: slack, clocks
+
+The whole run with these rows was not repeated. What p3 leaves
 for the next run: the leaf buffers must not delay port registers, and the scan-in paths into the
 register-bus domain need their hold repaired on routed parasitics, which the ECO stage on the routed
 database is to do.
