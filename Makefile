@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts shift_hold grt route eco final signoff ci ci-flow clean views views-only FORCE
+.PHONY: all synth floorplan place cts shift_hold grt route eco final start signoff ci ci-flow clean views views-only FORCE
 
 all: final
 
@@ -87,17 +87,35 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco_apply
 final: $(STAMPS)/final
 
+# RELEASED LAYOUT
+# Release 1.0's layout is rebuilt from that commit's own files into a build folder of its own, so that later
+# changes to the flow leave it as it was. Its stages are keyed by content, so an unchanged rebuild reruns
+# nothing. The targets above build the current RTL with the current flow, for a change too large for an ECO.
+START_COMMIT = 6ac3841fe090d39ab558c3ed6ec5b6ed7cf17a31
+START = $(BUILD)/start
+START_RESULTS = $(START)/build/results/asap7/ellsworth_plt/base
+
+start:
+	@if [ "$$(cat $(START)/commit 2>/dev/null)" != "$(START_COMMIT)" ]; then \
+		rm -rf $(START)/src && mkdir -p $(START)/src && \
+		git archive $(START_COMMIT) | tar -x -C $(START)/src && \
+		echo $(START_COMMIT) > $(START)/commit; \
+	fi
+	$(MAKE) --no-print-directory -C $(START)/src BUILD=$(abspath $(START)/build) final
+
 # SIGN-OFF
-# The own checks and the hand-off views run even when the sign-off run fails, and make fails if any of
-# them does.
-signoff: final
+# The signed database is the released layout. The own checks and the hand-off views run even when the
+# sign-off run fails, and make fails if any of them does.
+SIGNED_RESULTS = $(START_RESULTS)
+
+signoff: start
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(SIGNED_RESULTS)/6_final.v || status=1; \
 	$(PYTHON) scripts/four_state_sim.py || status=1; \
-	$(PYTHON) scripts/flat_timing.py $(RESULTS)/6_final.v || status=1; \
-	openroad -python -exit scripts/check_targets.py $(RESULTS)/6_final.odb \
+	$(PYTHON) scripts/flat_timing.py $(SIGNED_RESULTS)/6_final.v || status=1; \
+	openroad -python -exit scripts/check_targets.py $(SIGNED_RESULTS)/6_final.odb \
 		$(BUILD)/signoff/ellsworth_plt/bench/run.test=workload.log || status=1; \
 	$(MAKE) --no-print-directory views-only || status=1; \
 	exit $$status
@@ -117,14 +135,14 @@ clean:
 
 # VIEWS
 # The hand-off views are written from the final database and then read back by the tools that use them.
-FINAL_ODB ?= $(RESULTS)/6_final.odb
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_ODB ?= $(SIGNED_RESULTS)/6_final.odb
+FINAL_GDS ?= $(SIGNED_RESULTS)/6_final.gds
 VIEWS = $(BUILD)/views
 VIEWS_CORES ?= 4
 VIEWS_RUN = FINAL_ODB=$(abspath $(FINAL_ODB)) FINAL_GDS=$(abspath $(FINAL_GDS)) VIEWS_DIR=$(abspath $(VIEWS)) \
 	$(ORFS) NUM_CORES=$(VIEWS_CORES) run
 
-views: $(STAMPS)/final
+views: start
 	@$(MAKE) --no-print-directory views-only
 
 views-only:

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/results/asap7/ellsworth_plt/base/1_2_yosys.v"
-odb = "build/results/asap7/ellsworth_plt/base/6_final.odb"
-gds = "build/results/asap7/ellsworth_plt/base/6_final.gds"
+synth = "build/start/build/results/asap7/ellsworth_plt/base/1_2_yosys.v"
+odb = "build/start/build/results/asap7/ellsworth_plt/base/6_final.odb"
+gds = "build/start/build/results/asap7/ellsworth_plt/base/6_final.gds"
 
 # MODES
 [[mode]]
