@@ -56,9 +56,11 @@ Surviving mutants
 -----------------
 
 The ``mutants`` check of run p3 leaves three survivors in the draw over all modules, and a repeat on the
-same RTL leaves the same three. A survivor is answered with a better test, never with a change to the
-design or the draw. For these three no test at the ports can fail, for the reasons below, so they stand
-as survivors and the bench is unchanged.
+same RTL leaves the same three. The check run alone on the release commit (6ac3841, with lock, design and
+bench) catches 27 of 30 mutants over all modules and 18 of 20 in control logic. Its survivors are those
+three and two in the draw over control logic, 93 and 102. A survivor is answered with a better test,
+never with a change to the design or the draw. For these five no test at the ports can fail, for the
+reasons below, so they stand as survivors and the bench is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +93,42 @@ as survivors and the bench is unchanged.
        result returns from the distance array five cycles after the query. That latency is fixed
        (``LANES`` = 32, no stall), so the read always falls on a cycle in which the bit has its written
        value, and the escape, the index and every output are unchanged.
+   * - 93
+     - bit 1 of the next ``phase`` inverted, both at ``start`` and when counting (``rtl/plt_index.sv``)
+     - The phase now counts 2, 1, 0, 3 from ``start`` instead of 0, 1, 2, 3. It still repeats every
+       four cycles, so the first word is read two cycles late and every later read, result, write-back
+       and the done pulse keep their spacing. Index assignment of every CU ends two cycles later and
+       every output value is unchanged. Only the timing moves: a record header leaves up to two cycles
+       later for each CU of a sequence limited by stage 2, the workload run takes 27,819 cycles against
+       27,791, and the CU interval is 1,676 against 1,674. The specification bounds only the interval
+       (1,700 cycles), so a failing test would need a figure that the specification does not give.
+   * - 102
+     - ``!fetch_valid`` stuck at 1 in ``fill_end`` (``rtl/plt_predictor.sv``)
+     - FILL now ends in the cycle in which the last old entry returns from the macro, not the cycle
+       after. FILL writes only the macro that is not current, whose grant is never refused (as for
+       mutant 3), so that entry is still written in the same cycle and ``fill_count``, ``in_use`` and the
+       macro come out as before. The predictor only raises ``done`` one cycle early. Index assignment
+       of the same CU starts with it and needs more than 256 cycles even for a 16x16 CU (64 words, one
+       every fourth cycle), while the predictor needs at most about 200 (64 match reads, up to 32
+       cycles lost to record reads, 32 placements and 64 fill reads). Stage 2 waits for both, so no
+       output changes in any cycle. The mutant would lose the entry only if that last write were
+       refused.
 
 Mutant 32 was also simulated outside the check. The bench, built on a scratch copy of the RTL with the
 mutant written out as a toggling bit, passes ``escapes``, ``workload`` and ``basic``, while the same copy
 with the bit inverted only where it is read fails ``escapes`` at its first escape beat in that entry.
+
+Mutants 93 and 102 were simulated the same way, each written into a scratch copy of the RTL and run
+through all twelve bench runs with a checksum of every output port in every ``clk`` cycle. Both pass
+every run.
+
+- Mutant 102 gives the same checksum as the design in all twelve runs, although its changed condition
+  is met 114 times. In a copy of the design no write is refused in PLACE or FILL, ``hold_valid`` never
+  rises, and index assignment ends at least 106 cycles after the predictor in each of the 160 coded CUs of
+  the twelve runs.
+- With the write grant forced low in the cycle of the last fetch of FILL, the design still passes every
+  run with unchanged checksums, because the held entry is written a cycle later. The mutant with the same
+  refusal fails all twelve runs. In the ``predictor`` run its first error is a header that counts 4
+  predictor entries in use against 5.
+- Mutant 93 changes the checksum of every run by timing alone. Its record headers leave 0 to 47 cycles
+  later than the design's, and the ``workload`` run reports ``FIGURE cu_interval_cycles 1676``.
