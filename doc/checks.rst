@@ -56,11 +56,11 @@ Surviving mutants
 -----------------
 
 The ``mutants`` check of run p3 leaves three survivors in the draw over all modules, and a repeat on the
-same RTL leaves the same three. The check run alone on the release commit (6ac3841, with lock, design and
-bench) catches 27 of 30 mutants over all modules and 18 of 20 in control logic. Its survivors are those
-three and two in the draw over control logic, 93 and 102. A survivor is answered with a better test,
-never with a change to the design or the draw. For these five no test at the ports can fail, for the
-reasons below, so they stand as survivors and the bench is unchanged.
+same RTL leaves the same three. Run alone on the RTL of release 1.0, once with lock, design and bench and
+once with coverage as well, the check catches 27 of 30 mutants over all modules and 18 of 20 in control
+logic both times. Its survivors are those three and two in the draw over control logic, 93 and 102. A
+survivor is answered with a better test, never with a change to the design or the draw. For these five no
+test at the ports can fail, for the reasons below, so they stand as survivors and the bench is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,8 @@ every run.
 - Mutant 102 gives the same checksum as the design in all twelve runs, although its changed condition
   is met 114 times. In a copy of the design no write is refused in PLACE or FILL, ``hold_valid`` never
   rises, and index assignment ends at least 106 cycles after the predictor in each of the 160 coded CUs of
-  the twelve runs.
+  the twelve runs. The coverage check agrees: the hold branches (``rtl/plt_predictor.sv`` lines 215, 287
+  and 338) are the only ones of the predictor that the bench never reaches.
 - With the write grant forced low in the cycle of the last fetch of FILL, the design still passes every
   run with unchanged checksums, because the held entry is written a cycle later. The mutant with the same
   refusal fails all twelve runs. In the ``predictor`` run its first error is a header that counts 4
