@@ -4,6 +4,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from utilization import start_utilization_pct, utilization_pct  # noqa: E402
+
 USAGE = "openroad -python -exit scripts/check_floorplan.py DATABASE [CONFIG]"
 
 # Ports by prefix and the edge each one belongs on
@@ -66,14 +69,10 @@ def via_bottom(box):
 # UTILIZATION AND OUTLINE
 def check_outline(block, settings, micron):
     die = block.getDieArea()
-    core = block.getCoreArea()
-    core_area = core.dx() * core.dy() / micron / micron
-
-    start = odb.dbDoubleProperty.find(block, "start_area_um2")
-    if start is None:
+    utilization = start_utilization_pct(block)
+    if utilization is None:
         fail("the database holds no starting area (flow/die.tcl did not run)")
     else:
-        utilization = 100.0 * start.getValue() / core_area
         target = float(settings["FLOORPLAN_UTILIZATION"])
         if abs(utilization - target) > 1.0:
             fail(f"starting utilization {utilization:.1f}% against a target of {target:.0f}%")
@@ -87,12 +86,7 @@ def check_outline(block, settings, micron):
     else:
         note(f"die {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um, {ratio:.3f}:1")
 
-    placed = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if inst.getPlacementStatus() != "NONE" and not master.isFiller():
-            placed += master.getWidth() * master.getHeight()
-    note(f"placed utilization {100.0 * placed / micron / micron / core_area:.1f}%")
+    note(f"utilization {utilization_pct(block)[0]:.1f}%")
 
 
 # KEEP-OUT

@@ -6,6 +6,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from utilization import physical_only, start_utilization_pct, utilization_pct  # noqa: E402
+
 
 START_UTILIZATION = 46.0
 SLVT_SHARE = 25.0
@@ -15,15 +18,6 @@ SIDES = {"pix_": "west", "ec_": "east", "cost_": "south", "apb_": "north", "scan
          "presetn": "north", "test_mode": "north", "clk": "south", "rst_n": "south"}
 
 
-def physical_only(master):
-    return not any(term.getSigType() in ("SIGNAL", "CLOCK") for term in master.getMTerms())
-
-
-def area_um2(block, inst):
-    master = inst.getMaster()
-    return master.getWidth() * master.getHeight() / block.getDbUnitsPerMicron() ** 2
-
-
 def overlaps(box, left, bottom, right, top):
     return box.xMin() < right and box.yMin() < top and box.xMax() > left and box.yMax() > bottom
 
@@ -31,14 +25,10 @@ def overlaps(box, left, bottom, right, top):
 # TARGETS
 
 def utilization(block):
-    core = block.getCoreArea()
-    core_um2 = core.dx() * core.dy() / block.getDbUnitsPerMicron() ** 2
-    start = odb.dbDoubleProperty_find(block, "start_area_um2")
-    if start is None:
+    start_pct = start_utilization_pct(block)
+    if start_pct is None:
         return "no starting area recorded on the block", False
-    start_pct = 100.0 * start.getValue() / core_um2
-    final = sum(area_um2(block, inst) for inst in block.getInsts() if not physical_only(inst.getMaster()))
-    final_pct = 100.0 * final / core_um2
+    final_pct, core_um2 = utilization_pct(block)
     passed = abs(start_pct - START_UTILIZATION) <= 1.0 and final_pct < 100.0
     text = f"start {start_pct:.1f}% (target {START_UTILIZATION:.0f}%), final {final_pct:.1f}%"
     text += f" of the {core_um2:.0f} um2 core"
