@@ -1,8 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases
-through it. A second reading of the plan added cases S1 to S5. Each row gives the failing case, its
+Before design work, concrete cases were worked through the plan step by step: area and pin counts against
+the floorplan, timing budgets across the interfaces and corners, the clock and power plans, and the
+design's own hazards. Each case that broke the plan is a row below. A second pass over the plan added
+cases S1 to S5. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their name in
 ``tests/test_model.py``.
