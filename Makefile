@@ -51,7 +51,7 @@ endef
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/enable_map.v constraints/func.sdc
 FLOORPLAN_INPUTS = flow/die.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/unloaded.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
-GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/unloaded.tcl flow/pins.tcl flow/placement_checks.tcl
+GLOBAL_PLACE_INPUTS = flow/scan_stitch.tcl flow/unloaded.tcl flow/pins.tcl flow/pins.txt flow/placement_checks.tcl
 PLACE_INPUTS = flow/port_buffers.tcl flow/timing_report.tcl
 CTS_INPUTS = flow/clock_prepare.tcl flow/clock_repair.tcl constraints/func.sdc
 SHIFT_HOLD_INPUTS = flow/shift_hold.tcl constraints/shift.sdc

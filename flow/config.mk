@@ -58,6 +58,7 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PIN_FILE = $(PROJECT_DIR)/flow/pins.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placement_checks.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/timing_report.tcl

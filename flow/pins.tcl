@@ -1,44 +1,38 @@
-# Each interface gets its edge. place_pins then orders the pins within it after the cells they serve.
+# Every signal pin goes where release 1.0 placed it. The pin file was written from that release's database,
+# so the chip's view of the pins stays fixed from run to run. The shapes are made directly, since place_pin
+# rounds a pin's length and can leave it past the die edge.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($micron)}]
-set height [expr {[$die dy] / double($micron)}]
-set middle [expr {$width / 2}]
-
-proc ports_like {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+set pin_file [open $::env(PIN_FILE)]
+set placed {}
+while {[gets $pin_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  return $names
+  if {[llength $line] != 6} {
+    error "$::env(PIN_FILE): unreadable line '$line'"
+  }
+  lassign $line name layer_name left bottom right top
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    error "$::env(PIN_FILE) places $name on $layer_name, and one of them is not in the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set corners [lmap value [list $left $bottom $right $top] { expr {round($value * $micron)} }]
+  odb::dbBox_create $bpin $layer {*}$corners
+  $bpin setPlacementStatus FIRM
+  dict set placed $name 1
 }
+close $pin_file
 
-# PIXEL INPUT
-# West edge above the keep-out and its halo, beside the ingest column
-set above_keepout [expr {$::env(KEEPOUT_SIZE) + $::env(KEEPOUT_HALO) + 1}]
-set_io_pin_constraint -region left:$above_keepout-[expr {$height - 1}] -pin_names [ports_like $block {pix_*}]
-
-# ENTROPY-CODER OUTPUT
-set_io_pin_constraint -region right:1-[expr {$height - 1}] -pin_names [ports_like $block {ec_*}]
-
-# CU COST
-# South edge east of the middle, where mode decision sits across the core
-set_io_pin_constraint -region bottom:[expr {$middle + 5}]-[expr {$width - 1}] -pin_names [ports_like $block {cost_*}]
-
-# CORE CLOCK AND RESET
-# The clock tree starts from the middle of the south edge.
-set_io_pin_constraint -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}] -pin_names [ports_like $block {clk rst_n}]
-
-# REGISTER BUS AND TEST
-set_io_pin_constraint -region top:1-[expr {$width - 1}] \
-  -pin_names [ports_like $block {apb_* pclk presetn test_mode scan_en scan_in* scan_out*}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $placed [$bterm getName]]} {
+    error "port [$bterm getName] is missing from $::env(PIN_FILE)"
+  }
+}
+puts "Placed [dict size $placed] pins from $::env(PIN_FILE)"
