@@ -148,16 +148,18 @@ views: start
 views-only:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/work
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/write.tcl RUN_LOG_NAME_STEM=views_write
-	cp constraints/func.sdc $(VIEWS)/ellsworth_plt_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/ellsworth_plt_shift.sdc
 	for corner in SS FF; do \
 		VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl \
 			RUN_LOG_NAME_STEM=views_model_$$corner || exit 1; \
-		VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/summary.tcl \
-			RUN_LOG_NAME_STEM=views_summary_$$corner || exit 1; \
+		VIEWS_CORNER=$$corner $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/clocks.tcl \
+			RUN_LOG_NAME_STEM=views_clocks_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/ports.tcl \
+			RUN_LOG_NAME_STEM=views_ports_$$mode || exit 1; \
 	done
 	cat $(VIEWS)/work/clock_summary_SS.txt $(VIEWS)/work/clock_summary_FF.txt > $(VIEWS)/clock_summary.txt
-	cat $(VIEWS)/work/port_summary_SS.txt $(VIEWS)/work/port_summary_FF.txt > $(VIEWS)/port_summary.txt
+	cat $(VIEWS)/work/port_summary_func.txt $(VIEWS)/work/port_summary_shift.txt > $(VIEWS)/port_summary.txt
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/load_abstract.tcl RUN_LOG_NAME_STEM=views_load_abstract
 	for netlist in ellsworth_plt ellsworth_plt_physical; do \
 		VIEWS_NETLIST=$$netlist $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/load_netlist.tcl \
@@ -165,5 +167,8 @@ views-only:
 	done
 	for corner in SS FF; do \
 		VIEWS_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) sta -no_splash -exit $(CURDIR)/flow/views/load_model.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(VIEWS)) sta -no_splash -exit $(CURDIR)/flow/views/load_sdc.tcl || exit 1; \
 	done
 	ls -l $(VIEWS)

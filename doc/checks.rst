@@ -38,12 +38,22 @@ failure, never with a pass.
        ``tests/test_check_targets.py`` (CI) repeats the two bench-log cases
    * - ``flow/views/load_abstract.tcl``
      - the LEF abstract against the database: die size, every signal pin with its direction, layer and
-       edge, the supply pins on M9 only, M1 to M7 obstructed over the outline and the keep-out
+       edge, the supply pins on M9 only, M1 to M7 obstructed around the keep-out and open inside it, M8
+       obstructed over the whole outline
      - a widened LEF (75 faults), and a LEF with a pin removed, VDD moved to M8, the M3 obstruction removed
-       and an M9 obstruction added (6 faults)
+       and an M9 obstruction added (6 faults). Since the keep-out opening, also an abstract that obstructs
+       M1 to M7 over the whole outline, as release 1.0's did ("the abstract obstructs the keep-out (0, 0)
+       to (25, 25) um on M1", one fault for each of M1 to M7)
    * - ``flow/views/load_netlist.tcl``
      - each hand-off netlist links in OpenROAD with the database's instance and port counts
      - a netlist with one instance removed (81,834 against 81,835)
+   * - ``flow/views/load_sdc.tcl``
+     - each hand-off SDC stands alone (no ``source``, no environment variable, no ``at_mean_arrival``) and,
+       read in OpenSTA with the hand-off netlist and SPEF at SS and FF, gives for every interface the
+       worst setup and hold slack of the port summary made from ``constraints/``
+     - views of release 1.0's clock-tree database, read without parasitics: the functional SDC with its
+       ``clk`` reference register changed to another flop (18 of 22 interface lines differ, by 8 ps at
+       FF), and the same file with a ``source`` line added
    * - ``flow/views/load_model.tcl``
      - each Liberty model reads in OpenSTA, has the LEF's pins and has setup, hold and clock-to-output arcs
      - a pin missing from the LEF, and a Liberty syntax error

@@ -10,7 +10,7 @@ foreach library $::env($libraries) {
   read_liberty $library
 }
 read_db $::env(FINAL_ODB)
-read_spef $views/${name}_$corner.spef
+read_spef $views/$name.spef
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
@@ -51,46 +51,5 @@ foreach clock {clk pclk} {
     puts $summary [format "%-6s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" \
       $corner $clock $group [llength $values] $mean $low $high [expr {$high - $low}]]
   }
-}
-close $summary
-
-# PORT SLACK
-# The worst setup and hold slack of each interface, against the budgets that constraints/func.sdc gives
-proc worst_slack {direction ports side} {
-  set worst ""
-  foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay $side -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  if {$worst eq ""} {
-    error "no timed path $direction $ports"
-  }
-  return $worst
-}
-
-# The resets have no hold check, since their hold is a false path in constraints/func.sdc.
-set interfaces {
-  pixel    from {pix_valid pix_data[*] pix_first pix_cu_size pix_qp[*] pix_slice_start}
-  pixel    to   {pix_ready}
-  entropy  from {ec_ready}
-  entropy  to   {ec_valid ec_data[*] ec_last}
-  cost     from {cost_ready}
-  cost     to   {cost_valid cost_data[*]}
-  apb      from {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}
-  apb      to   {apb_rdata[*] apb_ready apb_slverr}
-  scan     from {scan_in[*]}
-  scan     to   {scan_out[*]}
-  reset    from {rst_n presetn}
-}
-set summary [open $views/work/port_summary_$corner.txt w]
-puts $summary "# $corner, func mode, [file tail $::env(FINAL_ODB)], worst slack in ps"
-puts $summary [format "%-6s %-8s %-4s %8s %8s" corner link side setup hold]
-foreach {link direction ports} $interfaces {
-  set side [expr {$direction eq "from" ? "in" : "out"}]
-  set setup [format %8.1f [worst_slack $direction $ports max]]
-  set hold [expr {$link eq "reset" ? "-" : [format %8.1f [worst_slack $direction $ports min]]}]
-  puts $summary [format "%-6s %-8s %-4s %8s %8s" $corner $link $side $setup $hold]
 }
 close $summary

@@ -126,11 +126,22 @@ foreach {net type} {VDD POWER VSS GROUND} {
 }
 
 # OBSTRUCTIONS
-# Every signal layer is covered over the whole outline, the keep-out included, and M9 stays open to the bumps.
+# M1 to M7 are covered over the whole outline but the keep-out, which stays open for the chip's monitor. M8
+# is covered whole, and M9 stays open to the bumps.
 proc covers {boxes x0 y0 x1 y1} {
   foreach box $boxes {
     lassign $box left bottom right top
     if {$left <= $x0 && $bottom <= $y0 && $right >= $x1 && $top >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlaps {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
       return 1
     }
   }
@@ -144,24 +155,24 @@ foreach box [$master getObstructions] {
 if {[dict exists $obstructions M9]} {
   fault "the abstract obstructs M9, where the supply pins are"
 }
-set covered {}
+set keepout $::env(KEEPOUT_SIZE)
+set opened {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  if {[dict exists $obstructions $layer] && [covers [dict get $obstructions $layer] 0 0 $lef_width $lef_height]} {
-    lappend covered $layer
+  set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+  if {![covers $boxes 0 $keepout $lef_width $lef_height] || ![covers $boxes $keepout 0 $lef_width $keepout]} {
+    fault "the abstract does not obstruct the outline around the keep-out on $layer"
+  }
+  if {[overlaps $boxes 0 0 $keepout $keepout]} {
+    fault "the abstract obstructs the keep-out (0, 0) to ($keepout, $keepout) um on $layer"
   } else {
-    fault "the abstract does not obstruct the whole outline on $layer"
+    lappend opened $layer
   }
 }
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set layer [[$box getTechLayer] getName]
-  set keepout [microns $box $block_micron]
-  if {![dict exists $obstructions $layer] || ![covers [dict get $obstructions $layer] {*}$keepout]} {
-    fault "the keep-out's obstruction on $layer, [join $keepout { }] um, is not obstructed in the abstract"
-  }
+if {![dict exists $obstructions M8] || ![covers [dict get $obstructions M8] 0 0 $lef_width $lef_height]} {
+  fault "the abstract does not obstruct the whole outline on M8"
 }
 
-puts "Abstract: $lef_width x $lef_height um, $lef_signal_pins signal pins, outline obstructed on $covered"
 if {[llength $faults]} {
   error "$name.lef: [llength $faults] faults"
 }
+puts "Abstract: $lef_width x $lef_height um, $lef_signal_pins signal pins, keep-out open on $opened, outline obstructed around it"

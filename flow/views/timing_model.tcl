@@ -12,7 +12,7 @@ foreach library $::env($libraries) {
   read_liberty $library
 }
 read_db $::env(FINAL_ODB)
-read_spef $views/${name}_$corner.spef
+read_spef $views/$name.spef
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model counts an input's driving cell into every arc from that input, and the clock port's into
