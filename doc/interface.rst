@@ -293,7 +293,7 @@ address complete with ``apb_slverr`` high and change nothing. A refused read ret
    * - 0x018
      - ``STATUS``
      - RO
-     - 15:0 records sent, 16 a CU in flight
+     - 15:0 records sent, 16 a CU in flight, 22:17 palette size K of the last record sent
      - 0
      - none
    * - 0x01C
@@ -306,7 +306,14 @@ address complete with ``apb_slverr`` high and change nothing. A refused read ret
 The limits compare with a sum of absolute differences over R, G and B. A range check sees the whole
 32-bit write data. ``STATUS`` counts a record when its trailer moves on ``ec_``. The counters wrap at
 16 bits and clear on a core reset. Reads of ``STATUS`` and ``ERRORS`` fetch the values from the core and
-take a few ``pclk`` cycles with ``apb_ready`` low.
+take a few ``pclk`` cycles with ``apb_ready`` low. The core takes one snapshot for each such read, so all
+fields of a read come from the same core cycle.
+
+The palette size field of ``STATUS`` holds K of the last record whose trailer moved on ``ec_``, as in
+that record's header, so it is 0 for a record that is not palette-coded. It changes in the same core
+cycle as the record count. A read that counts N records therefore always shows the K of the N-th record
+since the last core reset, and 0 when N is 0. A core reset clears the field, and it stays 0 until the next
+trailer moves. Bits 31:23 read 0.
 
 Resets
 ------
@@ -320,7 +327,8 @@ Each reset acts on its own domain only.
      - Outcome
    * - ``rst_n`` low
      - Every CU in flight is dropped. ``pix_ready``, ``ec_valid`` and ``cost_valid`` are 0 while the reset
-       lasts. The predictor is emptied and the counters clear. Registers keep their values.
+       lasts. The predictor is emptied, and the counters and the palette size in ``STATUS`` clear.
+       Registers keep their values.
    * - ``rst_n`` released
      - The core fetches a full copy of the settings. ``pix_ready`` stays 0 until the copy lands (a few
        ``pclk`` cycles). Beats are then accepted and dropped until one with ``pix_first`` and
@@ -337,6 +345,12 @@ data 0. A read already waiting when the core reset starts completes the same way
 already taken its snapshot for that read. The read then completes normally with the snapshot, which
 holds the counters as they were before the reset. A reset that starts in the first access cycle always
 gives ``apb_slverr``, and from the second cycle on either outcome can occur.
+
+The end of a core reset reaches the register side through the core's reset synchronizer and a
+synchronizer in the register domain. A ``STATUS`` or ``ERRORS`` read whose setup phase is sampled at the
+first rising edge of the register clock after ``rst_n`` rises still completes with ``apb_slverr`` and
+data 0. A read sampled at the sixth edge or later completes normally, and in between either outcome can
+occur. The register clock is ``pclk``, or ``clk`` in test mode.
 
 Shared resources
 ----------------

@@ -228,7 +228,7 @@ clustering unit (32 distance units, the fix-up, accumulators and dividers) take 
    * - ``plt_run``
      - snake scan, run choice, cost
    * - ``plt_output``
-     - record and cost formatting, output port registers
+     - record and cost formatting, output port registers, palette size of the last record sent
    * - ``plt_sequencer``
      - stage starts, CU tags, buffer ownership, counters
    * - ``plt_settings``, ``plt_apb``
@@ -248,6 +248,14 @@ Both resets are synchronized by two flops in their own domain, and every flop us
 every flop can be a scan flop. Settings cross from the register domain by a four-phase level handshake on
 a shadow copy that stays stable while the request is high. Status crosses back the same way. Every
 crossing is bounded to 1.0 ns.
+
+For each ``STATUS`` or ``ERRORS`` read the core copies all the status fields in one cycle into a snapshot
+(``status_data`` in ``plt_settings``), and the register file reads only that snapshot. The fields are the
+record count, the busy flag, the palette size of the last record sent and the two error counts.
+``plt_output`` keeps that palette size in a 6-bit register, cleared by the core reset. The register takes
+the header's K of the record in stage 3 when ``record_sent`` is high, which is the cycle after the trailer
+moved and the same cycle in which the sequencer counts the record. A snapshot therefore never pairs a
+record count with the palette size of another record.
 
 Port registers
 ~~~~~~~~~~~~~~
