@@ -914,11 +914,12 @@ def core_reset_run():
     require(case.read(ADDRESS_STATUS) == (2 << 17) | 3, "STATUS after hold")
     case.read(ADDRESS_ERRORS)
 
-    case.note("STATUS reads in flight: after a 16x16 CU whose opening beat lacks pix_first (K = 0), after 128 "
-              "beats of a 32x32 CU of 256 random colors (K = 32) and after its last beat; then 1,500 idle "
-              "cycles and five rounds of a STATUS read in flight and 180 idle cycles, while that CU's record "
-              "is sent")
-    case.cu(text_picture(status_rng, 16, white, [ink], 5), qp=20, missing_first=True)
+    case.note("STATUS reads in flight: after a 16x16 CU of three colors (K = 3), after 128 beats of a 32x32 CU "
+              "of 256 random colors (K = 32) and after its last beat; then 1,500 idle cycles and five rounds of "
+              "a STATUS read in flight and 180 idle cycles, while that CU's record is sent. The three-color "
+              "record is the last one sent before segment 4")
+    result = case.cu(text_picture(status_rng, 16, white, [ink, join_color(0, 0, 150)], 5), qp=20)
+    require(len(result.palette) == 3, "three-color CU")
     case.read_in_flight()
     busy = random_uses_picture(status_rng)
     case.cu(busy, qp=30, beats=range(128))
