@@ -143,3 +143,47 @@ every run.
   predictor entries in use against 5.
 - Mutant 93 changes the checksum of every run by timing alone. Its record headers leave 0 to 47 cycles
   later than the design's, and the ``workload`` run reports ``FIGURE cu_interval_cycles 1676``.
+
+STATUS palette size
+-------------------
+
+The palette size field of ``STATUS`` adds a 6-bit register to ``plt_output`` and six bits to the status
+snapshot in ``plt_settings``. The ``mutants`` check on that RTL draws no mutant in the new lines (27 of 30
+caught over all modules with 3 proved equivalent, 18 of 20 in control logic, and the survivors 3, 16, 32,
+93 and 102 all lie elsewhere). The obvious mutants of the new lines were therefore written into scratch
+copies of the RTL outside the repository, and the whole bench was run on each with ``signoff run
+signoff/ellsworth_plt.toml --only bench``. Every one fails the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Mutant
+     - Failing runs
+     - First failure
+   * - one bit of the register stuck at 0 (six mutants, bits 0 to 5)
+     - both ``core_reset`` runs, and ``apb``, ``apb_reset`` or ``framing`` for the bits their reads set
+     - ``status_palette_size``, for instance "K 23 with 8 records, expected 31" for bit 3
+   * - one bit stuck at 1 (six mutants)
+     - both ``core_reset`` runs and ``apb``, plus ``apb_reset`` and ``framing`` for bits 0, 3, 4 and 5
+     - ``apb_read_mismatch`` and ``status_palette_size``
+   * - written on every beat that moves on ``ec_``
+     - both ``core_reset`` runs
+     - "K 32 with 4 records, expected 3" while the 32x32 record is sent
+   * - written on the header beat
+     - both ``core_reset`` runs
+     - the same as for every beat
+   * - written in the cycle the trailer moves, one cycle ahead of the record count
+     - ``core_reset``
+     - "K 0 with 2 records, expected 1", in one round of the held records
+   * - no clear on the core reset
+     - both ``core_reset`` runs
+     - ``apb_read_mismatch`` on the read 30 cycles after the release, and "K 3 with 0 records, expected 0"
+   * - snapshot bits follow the register instead of the snapshot
+     - ``core_reset``
+     - "K 0 with 4 records, expected 1", three times in the held-record rounds
+
+The mutant that writes the register in the trailer's own cycle is caught by a single read whose snapshot
+falls in the one cycle where it differs, so a one-cycle skew against the count is not caught in general.
+``tests/test_model.py`` fails (``test_status_palette_size``) on a copy of the model that keeps the palette
+size across a core reset.
