@@ -1,0 +1,442 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set plan_file $::env(ECO_PLAN)
+set results $::env(RESULTS_DIR)
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc instance {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the start database"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+set eco_count 0
+proc eco_name {kind} {
+  incr ::eco_count
+  return "eco_${kind}_$::eco_count"
+}
+
+# START
+# The plan from eco/cones.py names registers, ports and the release's own cells, so this script names no
+# net or instance of a particular run. Fill cells give way to the new cells and come back at the end. Incremental global routing records every
+# net that the change touches.
+set fill_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_before
+  }
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_DIR)/flow/global_route.tcl
+global_route -start_incremental
+
+set start_insts {}
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [$inst getPlacementStatus]
+}
+
+# PLAN
+set plan [open $plan_file]
+set registers {}
+set readers {}
+set leaves {}
+set cells {}
+while {[gets $plan line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  switch [lindex $line 0] {
+    register { lappend registers [lrange $line 1 end] }
+    reader   { lappend readers [lrange $line 1 end] }
+    pin      { lappend leaves [lrange $line 1 end] }
+    port     { lappend leaves [list [lindex $line 1] port [lindex $line 2]] }
+    constant { lappend leaves [list [lindex $line 1] constant [lindex $line 2]] }
+    cell     { lappend cells [lrange $line 1 end] }
+    default  { error "$plan_file: unread line '$line'" }
+  }
+}
+close $plan
+if {![llength $registers]} {
+  error "$plan_file adds no register"
+}
+
+set touched {}
+set new_insts {}
+set nets {}
+
+# NEW REGISTERS
+# Each new register is a scan flop beside the registers that share its clock in the new netlist, on the
+# clock net of the nearest of them, so the tree gains no level.
+foreach entry $registers {
+  lassign $entry name type data output neighbour_names
+  set neighbours [lmap other $neighbour_names { instance $other }]
+  set x 0
+  set y 0
+  foreach neighbour $neighbours {
+    lassign [centre $neighbour] nx ny
+    set x [expr {$x + $nx}]
+    set y [expr {$y + $ny}]
+  }
+  set target [list [expr {$x / [llength $neighbours]}] [expr {$y / [llength $neighbours]}]]
+  set nearest [lindex [lsort -real -index 0 [lmap neighbour $neighbours {
+    list [distance [centre $neighbour] $target] $neighbour
+  }]] 0 1]
+
+  set flop [odb::dbInst_create $block [$nearest getMaster] [escaped $name]]
+  $flop setLocation {*}[lmap value $target { expr {int($value)} }]
+  $flop setPlacementStatus PLACED
+  foreach pin {CLK SE} {
+    set net [pin_net $nearest $pin]
+    [$flop findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  set net [odb::dbNet_create $block [eco_name net]]
+  [$flop findITerm QN] connect $net
+  dict set nets $output $net
+  lappend new_insts $flop
+  puts "ECO: $name on the clock net [[pin_net $nearest CLK] getName] of [$nearest getName]"
+}
+
+# LEAVES
+# Existing pins that the new logic reads. An input port is read behind its port buffer.
+foreach leaf $leaves {
+  lassign $leaf bit kind name
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no port $name"
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      set net [pin_net $buffer Y]
+    }
+  } elseif {$kind eq "constant"} {
+    set master [$db findMaster [expr {$name eq "1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+    set tie [odb::dbInst_create $block $master [eco_name tie]]
+    set net [odb::dbNet_create $block [eco_name net]]
+    [$tie findITerm [expr {$name eq "1" ? "H" : "L"}]] connect $net
+    $tie setPlacementStatus PLACED
+    lappend new_insts $tie
+  } else {
+    set pin [lindex $leaf 2]
+    set net [pin_net [instance [lindex $leaf 1]] $pin]
+  }
+  dict set nets $bit $net
+  dict set touched [$net getName] 1
+}
+
+# CONE CELLS
+foreach entry $cells {
+  lassign $entry type pins
+  foreach {pin bit} $pins {
+    set master [$db findMaster $type]
+    set mterm [$master findMTerm $pin]
+    if {[$mterm getIoType] eq "OUTPUT" && ![dict exists $nets $bit]} {
+      dict set nets $bit [odb::dbNet_create $block [eco_name net]]
+    }
+  }
+}
+foreach entry $cells {
+  lassign $entry type pins
+  set master [$db findMaster $type]
+  if {$master eq "NULL"} {
+    error "no cell $type"
+  }
+  set inst [odb::dbInst_create $block $master [eco_name cell]]
+  foreach {pin bit} $pins {
+    if {![dict exists $nets $bit]} {
+      error "bit $bit of the plan has no net"
+    }
+    [$inst findITerm $pin] connect [dict get $nets $bit]
+  }
+  lappend new_insts $inst
+}
+
+# DATA INPUTS
+foreach entry $registers {
+  lassign $entry name type data
+  [[instance $name] findITerm D] connect [dict get $nets $data]
+}
+set old_nets {}
+foreach entry $readers {
+  lassign $entry name data
+  set iterm [[instance $name] findITerm D]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [dict get $nets $data]
+}
+foreach net [dict values $nets] {
+  dict set touched [$net getName] 1
+}
+
+# DEAD LOGIC
+# Cells of the readers' old cones that now drive nothing go, with their nets.
+set removed {}
+set stack $old_nets
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set loaded 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loaded} {
+    continue
+  }
+  foreach inst $drivers {
+    if {[regexp {^(DFF|SDF|ICG|fakeram)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set used 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && $other ne $net} {
+        foreach load [$other getITerms] {
+          if {[$load isInputSignal]} {
+            set used 1
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {$used} {
+      continue
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      dict set touched [$input getName] 1
+      lappend stack $input
+    }
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "ECO: [llength $new_insts] cells added, [llength $removed] removed: $removed"
+
+# SCAN
+# The chains run from scan_in through SI and QN, with buffers and delay cells on some links. Each new flop
+# goes into one of the shortest chains, ahead of the chain's flop nearest to it, so the chains stay within
+# one flop of each other.
+proc scan_successor {net} {
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set chains {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set links {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {[set iterm [scan_successor $net]] ne "NULL"} {
+    lappend links $iterm
+    set net [pin_net [$iterm getInst] QN]
+  }
+  lappend chains $links
+}
+puts "ECO: chain lengths before [lmap links $chains { llength $links }]"
+
+foreach entry $registers {
+  set flop [instance [lindex $entry 0]]
+  set shortest [tcl::mathfunc::min {*}[lmap links $chains { llength $links }]]
+  set best ""
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set links [lindex $chains $index]
+    if {[llength $links] != $shortest} {
+      continue
+    }
+    set position 0
+    foreach iterm $links {
+      set cost [distance [centre [$iterm getInst]] [centre $flop]]
+      if {[[$iterm getInst] findITerm CLK] ne "NULL" && [pin_net [$iterm getInst] CLK] eq [pin_net $flop CLK]} {
+        set cost [expr {$cost / 4}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index $position]
+      }
+      incr position
+    }
+  }
+  lassign $best cost index position
+  set links [lindex $chains $index]
+  set next [lindex $links $position]
+  set link_net [$next getNet]
+  $next disconnect
+  [$flop findITerm SI] connect $link_net
+  $next connect [pin_net $flop QN]
+  dict set touched [$link_net getName] 1
+  lset chains $index [linsert $links $position [$flop findITerm SI]]
+  puts "ECO: [$flop getName] into chain $index ahead of [[$next getInst] getName]"
+}
+puts "ECO: chain lengths after [lmap links $chains { llength $links }]"
+
+# PLACEMENT
+# Each new cell starts at the middle of the placed cells it connects to, and the detailed placer then
+# moves only the new cells, with every cell of the start locked.
+proc anchor {inst placed} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
+        lappend points [centre $neighbour]
+      }
+    }
+  }
+  return $points
+}
+
+set placed $start_insts
+foreach flop [lmap entry $registers { instance [lindex $entry 0] }] {
+  dict set placed [$flop getName] 1
+}
+set waiting [lmap inst $new_insts { expr {[dict exists $placed [$inst getName]] ? [continue] : $inst} }]
+while {[llength $waiting]} {
+  set still {}
+  foreach inst $waiting {
+    set points [anchor $inst $placed]
+    if {![llength $points]} {
+      lappend still $inst
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  if {[llength $still] == [llength $waiting]} {
+    error "ECO: [llength $still] new cells connect to nothing placed"
+  }
+  set waiting $still
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start_insts [$inst getName]]
+  }
+}
+set moved 0
+foreach inst $new_insts {
+  lassign [centre $inst] x y
+  puts "ECO: [$inst getName] [[$inst getMaster] getName] at ([expr {$x / double($micron)}], [expr {$y / double($micron)}])"
+}
+
+# ROUTING
+# Only the touched nets lose their wires, and the router finds their pins again.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+puts "ECO: $rerouted nets to route"
+
+set route_arguments {}
+append_env_var route_arguments dbProcessNode -db_process_node 1
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments OR_K -or_k 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_arguments
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+set fill_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_after
+  }
+}
+puts "ECO: fill cells $fill_before before, $fill_after after"
+write_db $results/5_3_fillcell.odb
+
+# The finishing stage reads the router's constraints beside its database.
+file copy -force [file dirname $::env(ECO_START_ODB)]/5_route.sdc $results/5_route.sdc
