@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set plan_file $::env(ECO_PLAN)
 set results $::env(RESULTS_DIR)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -300,6 +301,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   lappend chains $links
 }
 puts "ECO: chain lengths before [lmap links $chains { llength $links }]"
+set scan_inputs {}
 
 foreach entry $registers {
   set flop [instance [lindex $entry 0]]
@@ -330,6 +332,7 @@ foreach entry $registers {
   [$flop findITerm SI] connect $link_net
   $next connect [pin_net $flop QN]
   dict set touched [$link_net getName] 1
+  lappend scan_inputs [$flop findITerm SI] $next
   lset chains $index [linsert $links $position [$flop findITerm SI]]
   puts "ECO: [$flop getName] into chain $index ahead of [[$next getInst] getName]"
 }
@@ -397,6 +400,89 @@ foreach inst $new_insts {
   lassign [centre $inst] x y
   puts "ECO: [$inst getName] [[$inst getMaster] getName] at ([expr {$x / double($micron)}], [expr {$y / double($micron)}])"
 }
+
+# SCAN HOLD
+# Each new scan link joins two clock branches, which the flow's shift-hold stage mends with a hold cell. Shift
+# is timed here at the flow's two corners on placement estimates, and a link below the stage's 5 ps margin
+# gets a hold cell beside its scan input, made larger until the link meets the margin.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc legalize {start_insts} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} {
+      $inst setPlacementStatus [dict get $start_insts [$inst getName]]
+    }
+  }
+}
+
+set hold_sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cells {}
+foreach iterm $scan_inputs {
+  set slack [get_property [sta_pin $iterm] slack_min]
+  puts "ECO: scan link into [[$iterm getInst] getName] hold [format %.1f $slack]"
+  if {$slack >= 5} {
+    continue
+  }
+  lassign [centre [$iterm getInst]] x y
+  insert_buffer -buffer_cell [lindex $hold_sizes 0] -net [get_nets [string map {\\ {}} [[$iterm getNet] getName]]] \
+    -load_pins [sta_pin $iterm] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name [eco_name hold] -net_name [eco_name net]
+  # insert_buffer may add a number to the names it is given, so the cell is found as the new driver.
+  set cell ""
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set cell [$driver getInst]
+    }
+  }
+  if {$cell eq "" || [[$cell getMaster] getName] ne [lindex $hold_sizes 0]} {
+    error "ECO: no hold cell in front of [[$iterm getInst] getName]"
+  }
+  lappend new_insts $cell
+  dict set touched [[$iterm getNet] getName] 1
+  foreach input [$cell getITerms] {
+    if {[$input isInputSignal]} {
+      dict set touched [[$input getNet] getName] 1
+    }
+  }
+  lappend hold_cells [list $cell $iterm]
+}
+legalize $start_insts
+estimate_parasitics -placement
+for {set round 1} {$round < [llength $hold_sizes]} {incr round} {
+  set larger 0
+  foreach entry $hold_cells {
+    lassign $entry cell iterm
+    set size [lsearch $hold_sizes [[$cell getMaster] getName]]
+    if {[get_property [sta_pin $iterm] slack_min] < 5 && $size < [llength $hold_sizes] - 1} {
+      $cell swapMaster [$db findMaster [lindex $hold_sizes [expr {$size + 1}]]]
+      incr larger
+    }
+  }
+  if {!$larger} {
+    break
+  }
+  legalize $start_insts
+  estimate_parasitics -placement
+}
+foreach entry $hold_cells {
+  lassign $entry cell iterm
+  puts "ECO: [$cell getName] [[$cell getMaster] getName] before [[$iterm getInst] getName], hold [format %.1f [get_property [sta_pin $iterm] slack_min]]"
+}
+check_placement -verbose
 
 # ROUTING
 # Only the touched nets lose their wires, and the router finds their pins again.
