@@ -499,7 +499,17 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "ECO: $rerouted nets to route"
+
+# The database keeps global-routing guides for every net, and the detailed router takes each net with a
+# guide as one to route (run e1), so only the touched nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: $rerouted nets to route, guides cleared on $cleared routed nets"
 
 set route_arguments {}
 append_env_var route_arguments dbProcessNode -db_process_node 1
