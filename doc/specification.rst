@@ -327,9 +327,9 @@ The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization
 macros take 5,187 um2 and the synthesized standard cells about 10,340 um2 (run p1), so the instances take
 15,529 um2 and the core 33,724 um2. With a 2 um margin the die is 214.38 x 164.70 um (35,308 um2).
 
-Utilization is the area of the placed instances that carry logic, standard cells and macros, over the
-core area. Tap, fill and decap cells have no signal pin and are not counted. At the start the instances
-are those of the synthesized netlist. Both own layout checks take the figure from ``scripts/utilization.py``.
+Utilization is the area of the placed instances other than fill and decap cells (standard cells, tap and
+tie cells, and macros) over the core area, as the sign-off run reports it. At the start the instances are
+those of the synthesized netlist. Both own layout checks take the figure from ``scripts/utilization.py``.
 
 .. list-table::
    :header-rows: 1
