@@ -74,13 +74,21 @@ Detailed route
 ::
 
    iteration  markers  minutes
-   0           12,151    21.1
-   1            1,682    29.8
-   2            1,098    15.9
-   3               32     8.4
+   0           21,755    50.5
+   1            2,406    70.4
+   2            1,472    38.6
+   3               55    21.7
    4 to 6           4, 4, 0
 
-The router took 85 minutes on 12 threads (p3: 108) with a 30.5 GB peak, for 75,852 nets.
+The router took 189 minutes on 12 threads (p3: 108) with a 30.9 GB peak, for 75,845 nets, and left
+487,220 um of wire. These are the router's lines in the log of run r1, which rebuilt this layout from the
+release commit into an empty build folder and ended with the same wire length and the same sign-off
+figures as p4.
+
+An earlier version of this table gave 12,151, 1,682, 1,098, 32, 4, 4 and 0 markers in 85 minutes. No kept
+log holds those figures, since p4's logs went with its machine. A route repeats exactly at a fixed thread
+count, so they came from another detailed route than the one whose database was signed off; which one is
+not known.
 
 ECO
 ---
