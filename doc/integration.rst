@@ -5,8 +5,10 @@ Ellsworth-PLT integration
 at 1.0 GHz and ``pclk`` at 200 MHz, takes its supplies on M9 straps across the whole outline, and has its
 signal pins on all four edges, grouped by interface. Each of the eight encoder cores holds one instance.
 
-The figures below are from the final database of run p4 and its sign-off run (``runs/p4.rst``), which
-gave SIGNOFF PASS. They will change with any later routed run.
+The figures below are from release 1.0.1 (commit f3d88d1): the final database of run r1, which rebuilt
+release 1.0's layout (run p4) from its own commit, and the sign-off run and views of r1
+(``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 adds the palette size to ``STATUS`` as an ECO on
+this layout. That ECO is not yet routed or signed off (run e3), so its views are not delivered.
 
 Outline
 -------
@@ -28,17 +30,26 @@ Outline
    * - Supply layers
      - M8 straps inside and M9 straps as the supply pins, both also over the keep-out
 
-The abstract (``ellsworth_plt.lef``) obstructs M1 to M8 over the whole outline, keep-out included, and
-leaves M9 open for the supply pins. The chip must route nothing over the block below M9. A chip that places
-the monitor inside the block's outline must cut the corner from (0, 0) to (27, 27) um out of the
-abstract's M1 to M7 obstructions, which the layout allows.
+The abstract (``ellsworth_plt.lef``) obstructs M1 to M7 over the whole outline except the keep-out from
+(0, 0) to (25, 25) um, which it leaves open, obstructs M8 over the whole outline, and leaves M9 open for
+the supply pins. The chip routes nothing over the block below M9 outside the keep-out.
+
+The kit's technology LEF has no overlap layer, so the abstract's footprint is the full rectangle and the
+chip's placer sees the keep-out as part of the block. The chip places the monitor by script as a fixed
+instance with its lower left corner on the block's origin (block in R0; the keep-out turns with the
+block), after the block, and leaves that one overlap out of its placement check. The monitor and its
+connections must stay on M1 to M7 inside the keep-out, since the block's M8 and M9 straps cross it. Its
+wires leave the keep-out to the west or south, outside the block, because the abstract obstructs M1 to M7
+around it. The 2 um halo inside the block keeps the block's own shapes clear of the monitor.
 
 Pins
 ----
 
-The edge and layers of each interface are fixed by ``flow/pins.tcl``. The placer orders the pins within
-their span after the cells they serve, so positions move from run to run and the abstract of the run
-gives them exactly. Spans are along the edge, measured from the lower left corner (run p3).
+The pins are fixed. ``flow/pins.txt`` holds the layer, center and size of every signal pin as release
+1.0 placed them, written by ``scripts/pin_file.py`` from that release's database, and the flow places
+the pins from it. The edge and layers of each interface are below. The table ``doc/pins.csv``, written
+by ``scripts/pin_table.py`` from the delivered abstract, gives every pin's edge, layer and center along
+the edge, measured from the lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -46,37 +57,28 @@ gives them exactly. Spans are along the edge, measured from the lower left corne
    * - Edge
      - Ports
      - Layers
-     - Span (um)
    * - West
      - ``pix_valid``, ``pix_ready``, ``pix_data[95:0]``, ``pix_first``, ``pix_cu_size``, ``pix_qp[5:0]``,
        ``pix_slice_start``
      - M4, M6
-     - y = 64.8 to 124.2
    * - East
      - ``ec_valid``, ``ec_ready``, ``ec_data[63:0]``, ``ec_last``
      - M4, M6
-     - y = 12.8 to 162.2
    * - South
-     - ``clk``, ``rst_n``
+     - ``clk``, ``rst_n``, ``cost_valid``, ``cost_ready``, ``cost_data[31:0]``
      - M5
-     - x = 103.2 to 103.3
-   * - South
-     - ``cost_valid``, ``cost_ready``, ``cost_data[31:0]``
-     - M5
-     - x = 112.2 to 115.4
    * - North
      - ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``,
-       ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``, ``test_mode``
+       ``apb_wdata[31:0]``, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``, ``test_mode``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
      - M5, M7
-     - x = 71.7 to 90.1
-   * - North
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
-     - M5, M7
-     - x = 11.1 to 211.7
    * - Top of the block
      - ``VDD``, ``VSS``
-     - M9
-     - see `Supplies`_
+     - M9, see `Supplies`_
+
+.. csv-table:: Signal pins of release 1.0
+   :file: pins.csv
+   :header-rows: 1
 
 Every input that switches enters through a buffer next to its pin, and every output leaves from one. The
 block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input and 10 fF on each output.
@@ -87,8 +89,8 @@ Clocks
 Port timing counts from the mean clock arrival at the block's registers, so the chip should balance the
 clock at the ``clk`` and ``pclk`` pins against the mean insertion delay below. The insertion delay of a
 sink is taken midway between its early and late arrival, which takes out the 5% derates. Clock gates are not
-counted as sinks. These are the figures of ``clock_summary.txt`` (run p4, functional mode, routed
-parasitics). The means equal sign-off's mean clock arrival of run p4 to 0.1 ps.
+counted as sinks. These are the figures of ``clock_summary.txt`` (run r1, functional mode, routed
+parasitics). The means equal sign-off's mean clock arrival of run r1 to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +178,11 @@ Port budgets
 The chip gets the external part of each period, counted from the block's mean clock arrival
 (``constraints/func.sdc``). Every minimum delay is 0, so an input must not change before the block's mean
 clock arrival, and the block holds each output until then. The block uses its own part less the slack. The slack is the
-worst over the interface's ports, measured by ``flow/views/summary.tcl`` on run p4 in functional mode with
-routed parasitics (``port_summary.txt``).
+worst over the interface's ports, measured by ``flow/views/ports.tcl`` on run r1 in functional mode with
+routed parasitics and both corners loaded (``port_summary.txt``, which also holds the shift mode). The
+budgets refer to the register nearest the mean clock arrival at both corners at once, as the hand-off SDC
+files do, so a slack can differ by a few tenths of a ps from sign-off's, which picks that register at each
+corner (``cost_ready``: 17.9 ps here, 18.2 ps in sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -194,83 +199,83 @@ routed parasitics (``port_summary.txt``).
      - 1,000
      - 450
      - 550
-     - 96.5
+     - 96.1
      - 15.6
    * - ``pix_ready``
      - west
      - 1,000
      - 450
      - 550
-     - 331.9
-     - 74.4
+     - 332.3
+     - 74.5
    * - ``ec_ready``
      - east
      - 1,000
      - 400
      - 600
-     - 95.5
+     - 95.1
      - 17.2
    * - Record outputs
      - east
      - 1,000
      - 400
      - 600
-     - 358.9
-     - 27.6
+     - 359.2
+     - 27.7
    * - ``cost_ready``
      - south
      - 1,000
      - 550
      - 450
-     - 18.2
+     - 17.9
      - 20.9
    * - Cost outputs
      - south
      - 1,000
      - 550
      - 450
-     - 134.9
+     - 135.2
      - 39.4
    * - APB inputs
      - north
      - 5,000
      - 2,000
      - 3,000
-     - 1,720.8
-     - 14.1
+     - 1,720.0
+     - 13.6
    * - APB outputs
      - north
      - 5,000
      - 2,000
      - 3,000
-     - 2,468.8
-     - 35.4
+     - 2,469.6
+     - 36.0
    * - ``scan_in``
      - north
      - 1,000
      - 200
      - 800
-     - 72.4
+     - 72.0
      - 15.7
    * - ``scan_out``
      - north
      - 1,000
      - 200
      - 800
-     - 515.8
+     - 516.2
      - 53.4
 
 The block's part includes the clock uncertainty. A pixel input, for example, takes 550 - 96 = 454 ps of
 its 550 ps inside the block at SS. ``cost_ready``, which reaches a clock gate of the cost output, is the
-tightest input with 18.2 ps left. The resets have no clock budget. The path from each reset pin to its
-synchronizer is bounded to 1.0 ns whatever the clock latencies, and takes 685 ps of it at SS (315.1 ps of
-slack, run p4).
+tightest input with 17.9 ps left. The resets have no clock budget. The path from each reset pin to its
+synchronizer is bounded to 1.0 ns whatever the clock latencies, and takes 685 ps of it at SS (314.8 ps of
+slack, run r1).
 
 Scan
 ----
 
 The block has full scan in 16 chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, through a
-column of the layout, chain 0 at the west edge and chain 15 at the east. The 16,006 flops of run p4 are
+column of the layout, chain 0 at the west edge and chain 15 at the east. The 16,006 flops of run r1 are
 balanced to one flop: chains 0 to 5 hold 1,001 flops and chains 6 to 15 hold 1,000. Each link runs from
 the inverted output of one ``SDFH`` flop to the scan input of the next, so a chain of odd length (chains
 0 to 5) gives its data out inverted.
@@ -334,13 +339,13 @@ three points 6 um apart along each strap.
      - x = 50, 100, 150, 200 and y = 50, 100, 150 (12 bumps)
      - 47.252, 101.252, 144.452, 155.252, 198.452
 
-With ideal sources at those points, the block's own static drop in run p4 is 1.45% on VDD (10.2 mV at
+With ideal sources at those points, the block's own static drop in run r1 is 1.45% on VDD (10.2 mV at
 0.70 V) and 1.21% on VSS (8.5 mV). The specification allows 2% per rail in all. The drops of the levels
 add, so the chip's bumps, package and any grid between them and the feed points may drop at most 0.55% on
 VDD (3.8 mV) and 0.79% on VSS (5.5 mV). A chip that feeds the straps elsewhere or with fewer bumps must run
 the block's drop again with its own points. These drops rest on the SRAM powers below and are estimates.
 
-Power at the testbench's sustained workload (run p4 sign-off, typical corner, 0.70 V, functional mode at
+Power at the testbench's sustained workload (run r1 sign-off, typical corner, 0.70 V, functional mode at
 1.0 GHz, 27.8 us of traffic, in which the worst-case CU interval is 1,674 cycles):
 
 .. list-table::
@@ -375,7 +380,7 @@ are up to date. ``FINAL_ODB`` names another database, such as an ECO's. The view
 
    * - File
      - Content
-     - Size (run p4)
+     - Size (run r1)
      - Read back by
    * - ``ellsworth_plt.gds``
      - layout, a copy of the flow's ``6_final.gds``
@@ -383,10 +388,10 @@ are up to date. ``FINAL_ODB`` names another database, such as an ECO's. The view
      - not read back
    * - ``ellsworth_plt.lef``
      - abstract from ``write_abstract_lef``: outline as its size, pins on their edges and layers, supply
-       pins on M9, obstructions on M1 to M8
+       pins on M9, obstructions on M1 to M7 around the keep-out and on M8 over the whole outline
      - 52 kB
      - OpenROAD, after the kit's technology and cell LEFs; checked against the database for size, every
-       pin with its edge and layer, supply straps on M9 and the obstructions
+       pin with its edge and layer and supply straps on M9, and for the keep-out open on M1 to M7
    * - ``ellsworth_plt.v``
      - netlist without fill, tap and decap cells
      - 10 MB
@@ -399,17 +404,19 @@ are up to date. ``FINAL_ODB`` names another database, such as an ECO's. The view
      - timing models from ``write_timing_model``, functional mode
      - 264 kB each
      - OpenSTA, pins against the abstract and setup, hold and clock-to-output arcs present
-   * - ``ellsworth_plt_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics from ``extract_parasitics`` with the kit's rules
-     - 123 MB each
-     - not read back
+   * - ``ellsworth_plt.spef``
+     - parasitics from ``extract_parasitics`` with the kit's rules, for every corner
+     - 123 MB
+     - OpenSTA, with the netlist, under each SDC below
    * - ``ellsworth_plt_func.sdc``, ``ellsworth_plt_shift.sdc``
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``, as signed off
-     - 4.1 kB, 1.8 kB
-     - not read back
+     - each mode's constraints, standing alone: the reference register of each port budget written in by
+       name, ``scan_en`` and ``test_mode`` held as the mode holds them, clocks propagated
+     - 4.3 kB, 1.9 kB
+     - OpenSTA, with the netlist and the SPEF at SS and FF: the worst setup and hold slack of every
+       interface equals the port summary's from ``constraints/``
    * - ``clock_summary.txt``, ``port_summary.txt``
-     - the clock and port figures of this note, at SS and FF
-     - 1 kB
+     - the clock and port figures of this note, at SS and FF, the ports in both modes
+     - 2 kB
      - not read back
 
 Each timing model is written in a session of its own with one corner loaded: the kit's SS or FF
@@ -421,15 +428,23 @@ pin's to every arc of the block, while the chip times its own drivers into the m
 functional mode with ``test_mode`` and ``scan_en`` at 0, so the shift mode is timed flat, from the netlist,
 the SPEF and the shift SDC.
 
-For run p4 every view loaded and matched the database. The abstract is 214.38 x 164.70 um with 327 signal
-pins, 19 VDD and 20 VSS straps on M9 and its outline obstructed on M1 to M8. The netlists link with 76,438
-and 186,154 instances, and each model has the 327 signal pins with 173 setup, 171 hold and 149
-clock-to-output arcs.
+For run r1 every view loaded and matched the database. The abstract is 214.38 x 164.70 um with 327 signal
+pins and 19 VDD and 20 VSS straps on M9, obstructed on M1 to M7 around the open keep-out and on M8 whole.
+The netlists link with 76,438 and 186,154 instances, and each model has the 327 signal pins with 173
+setup, 171 hold and 149 clock-to-output arcs. Read with the netlist and the SPEF at SS and FF, both SDC
+files give all 22 interface lines of the port summary (11 interfaces at two corners) to 0.1 ps.
 
-The kit has one set of extraction rules, so the three SPEF files hold the same extraction, as in
-sign-off. The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which refers each port
-delay to the register nearest the mean clock arrival. Flat chip timing with these files needs that script,
-or the ``-reference_pin`` arguments that it returns written in.
+The kit has one set of extraction rules, so one SPEF serves every corner, as in sign-off. Chip timing
+reads it once for each corner.
+
+The hand-off SDC files are written by ``flow/views/ports.tcl`` from ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The project's constraints refer each port budget to the register nearest the
+mean clock arrival through sign-off's ``at_mean_arrival`` procedure. The script loads the final
+database with both corners, reads the mode's constraints, and writes the register that the procedure chose
+into the copy as a ``-reference_pin`` of that name (run r1: ``u_predictor.pick_entry[27]$_DFF_P_/CLK`` for ``clk`` in both modes and
+``u_apb.registers[17]$_SDFFE_PP1P_/CLK`` for ``pclk``). Functional mode holds ``scan_en``
+and ``test_mode`` at 0 by case analysis, and shift holds ``test_mode`` at 1 and times ``scan_en`` as an
+input. The files source nothing and read no environment variable.
 
 Estimates
 ---------
@@ -444,5 +459,6 @@ estimates:
 Sign-off status
 ---------------
 
-Run p4 is signed off: its sign-off run passed every check in both modes at SS, TT and FF with nothing
-pending, and the project's own checks passed. The figures of sign-off's run are in ``runs/signoff.csv``.
+Release 1.0.1 is signed off: the sign-off run of run r1 passed every check in both modes at SS, TT and FF
+with nothing pending, and the project's own checks and the views passed. The figures of that run equal
+those in ``runs/signoff.csv``.

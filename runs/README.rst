@@ -99,9 +99,53 @@ area without macros.
      - -
      - `e2.rst <e2.rst>`_
 
-Release 1.0 (tag ``v1.0``) is run p4: the flow at commit 23ab429, with its records and documents in the
-tagged commit.
+   * - r1
+     - 078034d (rebuild of 6ac3841), f3d88d1 (sign-off)
+     - release 1.0's layout rebuilt from an empty build folder, GDS and sign-off (SIGNOFF PASS)
+     - +18.2 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF, func and shift)
+     - 0
+     - 0 (router and sign-off deck)
+     - 12,535 (sign-off, after routing)
+     - `r1.rst <r1.rst>`_
+   * - e3
+     - r1's final database, ECO at b2d8229
+     - STATUS palette-size ECO, stopped in the first pass of detailed routing
+     - -
+     - -
+     - +1.0 (shift, new scan links, placement estimate)
+     - 0 (171 nets)
+     - 0 at 10% of the first pass
+     - -
+     - `e3.rst <e3.rst>`_
 
-The layout picture in ``runs/layout.png`` is the final p4 database, with the power grid hidden. The
+Releases
+--------
+
+Each release is named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Layout
+     - Sign-off
+   * - 1.0
+     - 6ac3841
+     - run p4 (flow at 23ab429)
+     - SIGNOFF PASS in run p4
+   * - 1.0.1
+     - f3d88d1
+     - release 1.0's, rebuilt from commit 6ac3841 by ``make start`` (run r1)
+     - SIGNOFF PASS in run r1, with the corrected hand-off views
+   * - 1.1
+     - not yet released
+     - the STATUS palette-size ECO on release 1.0's layout (run e3, not completed)
+     - not run
+
+The layout picture in ``runs/layout.png`` is the final p4 database, with the power grid hidden. Run r1
+rebuilt the same layout: the same cell count, wire length and sign-off figures. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
 the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.

@@ -1,5 +1,5 @@
 Run p4: clock tree by query, scan links within a clock branch, ECO on the routed database
-========================================================================================
+=========================================================================================
 
 RTL at commit fede0ef, flow at commit ce5f577 (ECO stages from 250fe88). Synthesis ran again because a
 comment in ``constraints/func.sdc`` changed, and gave the same netlist (15,394 um2). Placement ran again

@@ -9,13 +9,23 @@ model, constraints, the Tcl flow and the sign-off configuration.
 
 ![Routed layout](runs/layout.png)
 
-The block is **signed off**, as release 1.0 (tag `v1.0`). The sign-off run of run p4 (flow at commit
-23ab429, RTL frozen at fede0ef) gives SIGNOFF PASS with 28 checks passed and nothing pending, the
-project's own scripts pass, and `make signoff` from a clean clone of the release commit repeats it. The table
-gives each target against the figure that run measured. Runs are described in
+Release 1.0.1 is **signed off** at commit f3d88d1. Its layout is release 1.0's (commit 6ac3841, run p4),
+rebuilt by make from that commit's own files into an empty build folder, and its hand-off views are
+corrected: the abstract leaves the monitor keep-out open, each SDC stands alone, the pins are fixed by a
+pin file, and one SPEF serves every corner. In a fresh clone whose build folder started empty, `make
+start` rebuilt the layout in 4 h 16 min, and `make signoff` at commit f3d88d1 then reused it and gave
+SIGNOFF PASS, with the project's own scripts and views passing (run r1). The table
+gives each target against the figures of that run. Runs are described in
 [runs/README.rst](runs/README.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-| Target | Specification | Measured (run p4) | Source |
+Release 1.1 is not signed off. It adds the palette size K of the last record to `STATUS` (bits 22:17). The
+RTL, model, bench and documents carry the change, and the bench passes with it. The change is made as an
+ECO on release 1.0's layout by `eco/` (`make change`). Run e3 took that ECO through the netlist change,
+placement, hold cells and incremental global routing on release 1.0's final database, and was stopped in
+the first pass of detailed routing. At the head of this repository `make signoff` builds that ECO and
+signs it off; that has not been run.
+
+| Target | Specification | Measured (run r1, release 1.0.1) | Source |
 |---|---|---|---|
 | Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal |
 | Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +18.2 ps at SS (`cost_ready` to a clock gate) | sign-off |
@@ -25,7 +35,7 @@ gives each target against the figure that run measured. Runs are described in
 | Clock slew | at most 60 ps at TT | 57.4 ps | sign-off |
 | Data slew | at most 0.32 ns | 0.301 ns at SS | sign-off |
 | Port clock arrival | within 5% of the period of the mean | 42.8 ps at SS on `clk` (238 port registers), 8.1 ps on `pclk` | sign-off |
-| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 53.0% after routing | sign-off goal, `scripts/check_floorplan.py` |
+| Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 53.0% after routing | sign-off, `scripts/check_floorplan.py` |
 | Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside | `scripts/check_targets.py` |
 | Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation of the final netlist passes, 445 clock gates | `scripts/scan_shift_sim.py` |
 | SLVT share | at most 25% of cells | 8.7% of 76,428 cells | `scripts/check_targets.py` |
@@ -36,8 +46,9 @@ gives each target against the figure that run measured. Runs are described in
 | IR drop | within 2% per rail | 1.45% VDD, 1.21% VSS at 52.5 mW | sign-off |
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
 
-The RTL is frozen as it stands at commit fede0ef. The outline that 46% starting utilization gives is a
-die of 214.38 x 164.70 um (35,308 um2) around a core of 33,724 um2.
+The RTL of release 1.0 was frozen at commit fede0ef, and release 1.1 changes it only for the STATUS palette
+size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
+a core of 33,724 um2. Utilization is defined once in the specification, as the sign-off run reports it.
 
 ## Layout of the repository
 
@@ -72,16 +83,24 @@ tests, the flow through global placement, `signoff run --early` on the placed da
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
-    make synth floorplan place cts shift_hold grt route eco final
-    make signoff        # everything to GDS, then the sign-off run, the own checks and the views
-    make views          # the hand-off views from the final database, each loaded back by its tool
+    make synth floorplan place cts shift_hold grt route eco final   # the full flow on the current RTL
+    make start          # release 1.0's layout, rebuilt from commit 6ac3841's own files into build/start
+    make change         # the STATUS palette-size ECO on that layout, in the flow variant eco
+    make signoff        # start and ECO, then the sign-off run, the own checks and the views
+    make views          # the hand-off views from the signed database, each loaded back by its tool
 
 `shift_hold` is a session of its own after the clock tree that times the scan shift mode as sign-off does
 and repairs its hold, since the flow's other stages time only the functional mode. `eco` times the routed
 database in each mode on extracted wires and mends the last misses by threshold flavour, which keeps the
 routing valid. Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`)
 and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it
-runs the stage again. Detailed routing peaks at about 31 GB.
+runs the stage again. Detailed routing peaks at about 29 GB and takes about 3.5 hours.
+
+`start` extracts commit 6ac3841 with `git archive` and runs its own `make final`, so later changes to the
+flow leave the released layout as it was. `change` compares the synthesized netlists of the release and of
+the current RTL (`eco/cones.py`), builds the difference on the release's final database
+(`eco/palette_size.tcl`), and then runs the flavour-swap and finishing stages on it. The full flow stays
+for a change too large for an ECO.
 
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
@@ -97,10 +116,11 @@ fail once on a bad input (doc/checks.rst):
 - `scripts/four_state_sim.py`: an Icarus run in which no control output is unknown after reset;
 - `scripts/flat_timing.py`: the block is flat, with one level. The script states that there is one level
   and which netlist and module it joined, since there is no hierarchy of hardened blocks to time across;
-- `scripts/check_targets.py`: utilization against the core outline, the SLVT share, the keep-out, pin
-  sides and the CU interval from the sustained workload;
-- `flow/views/load_*.tcl`, run by `make views`: the LEF abstract, the netlists and the Liberty models each
-  load in the tool that uses them and match the database.
+- `scripts/check_targets.py`: utilization (as the specification defines it, from `scripts/utilization.py`),
+  the SLVT share, the keep-out, pin sides and the CU interval from the sustained workload;
+- `flow/views/load_*.tcl`, run by `make views`: the LEF abstract, the netlists, the Liberty models and the
+  SDC files each load in the tool that uses them and match the database, or for the SDC files the port
+  summary made from `constraints/`.
 
 The lock check of `signoff run` compares the project's copy of the specification's limits with their
 source folder beside the checkout; from a checkout elsewhere it has nothing to compare and reads N/A.
