@@ -370,10 +370,12 @@ macros plus the clock energy of their typical-only Liberty views, so it and the 
 Views
 -----
 
-``make views`` builds the views from the final database into ``build/views/`` and then reads each back in
-the tool that uses it, failing on the first view that does not load or does not match the database.
-``make views-only`` does the same on the database that is there, without checking that the flow's stages
-are up to date. ``FINAL_ODB`` names another database, such as an ECO's. The views are never committed.
+``make views`` builds the views from the signed database into ``build/views/`` and then reads each back in
+the tool that uses it, failing on the first view that does not load or does not match the database. The
+signed database is the one that ``make signoff`` signs off: release 1.0's at commit f3d88d1 (release
+1.0.1), the ECO's from the STATUS change on. ``make views-only`` does the same on the database that is
+there, without checking that the flow's stages are up to date, and ``FINAL_ODB`` names another database.
+The views are never committed.
 
 .. list-table::
    :header-rows: 1
