@@ -111,12 +111,12 @@ area without macros.
      - `r1.rst <r1.rst>`_
    * - e3
      - r1's final database, ECO at b2d8229
-     - STATUS palette-size ECO, stopped in the first pass of detailed routing
+     - STATUS palette-size ECO, ended in the first pass of detailed routing
      - -
      - -
      - +1.0 (shift, new scan links, placement estimate)
      - 0 (171 nets)
-     - 0 at 10% of the first pass
+     - 1,129 at 50% of the first pass
      - -
      - `e3.rst <e3.rst>`_
 

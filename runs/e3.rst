@@ -55,8 +55,20 @@ Routing
 
 Incremental global routing touched 171 nets, against the start's 75,845. Guides were cleared on the 75,689
 routed nets that the change leaves alone, so the detailed router read 2,731 guides, only those of the
-touched nets. Its first pass still works across the whole block: it reached 10% in 7.5 minutes with no
-marker, sharing the machine with r1's sign-off run, when it was stopped to keep memory for that run.
+touched nets. Its first pass still works across the whole block. A first attempt reached 10% in 7.5
+minutes with no marker, sharing the machine with r1's sign-off run, and was stopped to keep memory for that
+run. A second attempt from the same plan (the same 171 nets and 2,731 guides) ran beside r1's views:
+
+::
+
+       Completing 30% with 1129 violations.
+       elapsed time = 00:14:44, memory = 28476.24 (MB).
+       Completing 50% with 1129 violations.
+       elapsed time = 00:24:48, memory = 27926.49 (MB).
+
+It was ended there by the end of the working session, so whether the later passes clear the 1,129 markers
+is not known. Run e2's probe, with guides cleared the same way and no extraction in the session, showed
+1,190 markers at 40% of its first pass.
 
 Still open
 ----------
