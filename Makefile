@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts shift_hold grt route eco final start change signoff ci ci-flow clean views views-only FORCE
+.PHONY: all synth floorplan place cts shift_hold grt route eco final signoff ci ci-flow clean views views-only FORCE
 
 all: final
 
@@ -87,64 +87,12 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco_apply
 final: $(STAMPS)/final
 
-# RELEASED LAYOUT
-# Release 1.0's layout is rebuilt from that commit's own files into a build folder of its own, so that later
-# changes to the flow leave it as it was. Its stages are keyed by content, so an unchanged rebuild reruns
-# nothing. The targets above build the current RTL with the current flow, for a change too large for an ECO.
-START_COMMIT = 6ac3841fe090d39ab558c3ed6ec5b6ed7cf17a31
-START = $(BUILD)/start
-START_RESULTS = $(START)/build/results/asap7/ellsworth_plt/base
-
-start:
-	@if [ "$$(cat $(START)/commit 2>/dev/null)" != "$(START_COMMIT)" ]; then \
-		rm -rf $(START)/src && mkdir -p $(START)/src && \
-		git archive $(START_COMMIT) | tar -x -C $(START)/src && \
-		echo $(START_COMMIT) > $(START)/commit; \
-	fi
-	$(MAKE) --no-print-directory -C $(START)/src BUILD=$(abspath $(START)/build) final
-
-# ECO
-# The STATUS palette-size change is made on the released layout. eco/cones.py compares the release's
-# synthesized netlist with the current RTL's and plans the cells to build, and eco/palette_size.tcl builds
-# them on release 1.0's final database, places and routes them. The flavour-swap stages and the finishing
-# stage then run on the result as in the full flow, in the flow variant eco.
-ECO_RESULTS = $(BUILD)/results/asap7/ellsworth_plt/eco
-START_STAMP = $(START)/build/stamps/final
-SLOW_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
-	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-netlist_json = TMPDIR=/tmp yosys -q -p "$(foreach lib,$(SLOW_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top ellsworth_plt; write_json $(2)"
-export ECO_PLAN = $(abspath $(ECO_RESULTS))/eco_plan.tcl
-export ECO_START_ODB = $(abspath $(START_RESULTS))/6_final.odb
-
-$(START_STAMP): start ;
-
-$(STAMPS)/change_plan: $(START_STAMP) $(STAMPS)/synth FORCE
-	@mkdir -p $(ECO_RESULTS)
-	@key=$$( { cat $(START_STAMP) $(STAMPS)/synth eco/cones.py; echo '$(TOOLS)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$key" = "$$(cat $@ 2>/dev/null)" ] && [ -f $(ECO_PLAN) ]; then \
-		echo "change_plan: inputs unchanged"; \
-	else \
-		rm -f $@ && \
-		$(call netlist_json,$(START_RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/release.json) && \
-		$(call netlist_json,$(RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/new.json) && \
-		$(PYTHON) eco/cones.py $(ECO_RESULTS)/release.json $(ECO_RESULTS)/new.json $(ECO_PLAN) && \
-		echo $$key > $@; \
-	fi
-
-$(eval $(call stage,change_route,$(STAMPS)/change_plan,eco/palette_size.tcl flow/global_route.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/palette_size.tcl RUN_LOG_NAME_STEM=5_eco_change,5_3_fillcell.odb,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_func,$(STAMPS)/change_route,$(ECO_FUNC_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func,5_4_eco_swaps.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_shift,$(STAMPS)/change_func,$(ECO_SHIFT_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift,5_5_eco_swaps.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_apply,$(STAMPS)/change_shift,$(ECO_APPLY_INPUTS),DESIGN,run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply,5_route.odb,$(NUM_CORES),eco))
-$(eval $(call stage,change_final,$(STAMPS)/change_apply,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds,$(NUM_CORES),eco))
-
-change: $(STAMPS)/change_final
-
 # SIGN-OFF
-# The signed database is the ECO on the released layout. The own checks and the hand-off views run even
-# when the sign-off run fails, and make fails if any of them does.
-SIGNED_RESULTS = $(ECO_RESULTS)
+# The own checks and the hand-off views run even when the sign-off run fails, and make fails if any of them
+# does.
+SIGNED_RESULTS = $(RESULTS)
 
-signoff: change
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb || status=1; \
@@ -178,7 +126,7 @@ VIEWS_CORES ?= 4
 VIEWS_RUN = FINAL_ODB=$(abspath $(FINAL_ODB)) FINAL_GDS=$(abspath $(FINAL_GDS)) VIEWS_DIR=$(abspath $(VIEWS)) \
 	$(ORFS) NUM_CORES=$(VIEWS_CORES) run
 
-views: change
+views: final
 	@$(MAKE) --no-print-directory views-only
 
 views-only:
