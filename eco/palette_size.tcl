@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/eco/wires.tcl
 set plan_file $::env(ECO_PLAN)
 set results $::env(RESULTS_DIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -484,6 +485,13 @@ foreach entry $hold_cells {
 }
 check_placement -verbose
 
+# NEIGHBOURS
+set near [nets_near_cells $block $new_insts [expr {$micron / 10}] {M1 M2}]
+foreach net $near {
+  dict set touched [$net getName] 1
+}
+puts "ECO: [llength $near] routed nets pass within 0.1 um of a new cell on M1 or M2 and are routed again"
+
 # ROUTING
 # Only the touched nets lose their wires, and the router finds their pins again.
 set rerouted 0
@@ -511,28 +519,13 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets to route, guides cleared on $cleared routed nets"
 
-set route_arguments {}
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_arguments
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-set fill_after 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    incr fill_after
+# The detailed router runs on a cut-down copy (eco/route_nets.tcl), and eco/route_merge.tcl puts its wires
+# into this database.
+write_db $results/5_2_eco_placed.odb
+set out [open $results/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $out $name
   }
 }
-puts "ECO: fill cells $fill_before before, $fill_after after"
-write_db $results/5_3_fillcell.odb
-
-# The finishing stage reads the router's constraints beside its database.
-file copy -force [file dirname $::env(ECO_START_ODB)]/5_route.sdc $results/5_route.sdc
+close $out

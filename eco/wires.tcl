@@ -1,0 +1,239 @@
+# Wires pass between sessions as the routing of the NETS section of a DEF, which names every layer and via, and
+# are built again as the DEF reader builds them: one path for each NEW.
+
+proc def_routing {def_file} {
+  set in [open $def_file]
+  set text [read $in]
+  close $in
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  if {$start < 0 || $end < 0} {
+    error "$def_file has no NETS section"
+  }
+  set routing {}
+  foreach entry [lrange [split [string range $text $start $end] ";"] 0 end-1] {
+    set tokens [regexp -all -inline {\S+} $entry]
+    set first [lsearch -exact $tokens "-"]
+    if {$first < 0} {
+      continue
+    }
+    set name [lindex $tokens [expr {$first + 1}]]
+    set rule ""
+    set wires {}
+    set inside 0
+    for {set index [expr {$first + 2}]} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      if {$token eq "+"} {
+        set keyword [lindex $tokens [incr index]]
+        set inside [expr {$keyword in {ROUTED FIXED COVER NOSHIELD}}]
+        if {$keyword eq "NONDEFAULTRULE"} {
+          set rule [lindex $tokens [incr index]]
+        } elseif {$inside} {
+          lappend wires $keyword
+        }
+      } elseif {$inside} {
+        lappend wires $token
+      }
+    }
+    dict set routing $name [list $rule $wires]
+  }
+  return $routing
+}
+
+proc build_wire {block net routing} {
+  lassign $routing rule tokens
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {![llength $tokens]} {
+    return
+  }
+  set tech [[$block getDataBase] getTech]
+  set layer_rule ""
+  if {$rule ne ""} {
+    set layer_rule [$block findNonDefaultRule $rule]
+    if {$layer_rule eq "NULL"} {
+      error "[$net getName]: no non-default rule $rule"
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set type ROUTED
+  set x ""
+  set y ""
+  set count [llength $tokens]
+  set index 0
+  while {$index < $count} {
+    set token [lindex $tokens $index]
+    incr index
+    if {$token in {ROUTED FIXED COVER NOSHIELD NEW}} {
+      if {$token ne "NEW"} {
+        set type $token
+      }
+      set layer [$tech findLayer [lindex $tokens $index]]
+      if {$layer eq "NULL"} {
+        error "[$net getName]: no layer [lindex $tokens $index]"
+      }
+      incr index
+      set path_rule $layer_rule
+      if {[lindex $tokens $index] eq "TAPER"} {
+        set path_rule ""
+        incr index
+      } elseif {[lindex $tokens $index] eq "TAPERRULE"} {
+        set path_rule [$block findNonDefaultRule [lindex $tokens [expr {$index + 1}]]]
+        incr index 2
+      }
+      if {$path_rule ne ""} {
+        $encoder newPath $layer $type [$path_rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer $type
+      }
+    } elseif {$token eq "("} {
+      set close [lsearch -exact -start $index $tokens ")"]
+      set values [lrange $tokens $index [expr {$close - 1}]]
+      set index [expr {$close + 1}]
+      if {[lindex $values 0] ne "*"} {
+        set x [lindex $values 0]
+      }
+      if {[lindex $values 1] ne "*"} {
+        set y [lindex $values 1]
+      }
+      if {[llength $values] == 3} {
+        $encoder addPoint $x $y [lindex $values 2]
+      } else {
+        $encoder addPoint $x $y
+      }
+    } elseif {$token eq "RECT"} {
+      set values [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
+      set index [expr {$index + 6}]
+      $encoder addRect {*}$values
+    } elseif {$token in {TAPER TAPERRULE STYLE MASK VIRTUAL}} {
+      error "[$net getName]: DEF routing keyword $token is not read"
+    } else {
+      set via [$tech findVia $token]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          error "[$net getName]: no via $token"
+        }
+        $encoder addVia $via
+      }
+    }
+  }
+  $encoder end
+}
+
+proc routing_box {routing} {
+  set box {}
+  set tokens [lindex $routing 1]
+  set x ""
+  set y ""
+  for {set index 0} {$index < [llength $tokens]} {incr index} {
+    if {[lindex $tokens $index] ne "(" || [lindex $tokens [expr {$index - 1}]] eq "RECT"} {
+      continue
+    }
+    if {[lindex $tokens [expr {$index + 1}]] ne "*"} {
+      set x [lindex $tokens [expr {$index + 1}]]
+    }
+    if {[lindex $tokens [expr {$index + 2}]] ne "*"} {
+      set y [lindex $tokens [expr {$index + 2}]]
+    }
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    }
+  }
+  return $box
+}
+
+# The box of a routed net's wire points, from the database.
+proc wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set box {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } else {
+      continue
+    }
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    }
+  }
+  return $box
+}
+
+# Routed signal nets with a wire on the given layers within the distance of any of the cells. New cells in
+# free sites can sit against wires that the router drew when the sites held fill, so those nets are routed
+# again with the new ones.
+proc nets_near_cells {block cells distance layers} {
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+      [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    set near 0
+    while {!$near && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set shapes {}
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        set from [expr {$last eq "" ? $point : $last}]
+        lappend shapes [list $layer {*}$from {*}$point]
+        set last $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        if {$last ne ""} {
+          lappend shapes [list $bottom {*}$last {*}$last] [list $top {*}$last {*}$last]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+      foreach shape $shapes {
+        lassign $shape shape_layer ax ay bx by
+        if {$shape_layer ni $layers} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {min($ax, $bx) <= $x2 && max($ax, $bx) >= $x1 && min($ay, $by) <= $y2 && max($ay, $by) >= $y1} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
+}
