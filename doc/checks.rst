@@ -58,6 +58,32 @@ failure, never with a pass.
      - each Liberty model reads in OpenSTA, has the LEF's pins and has setup, hold and clock-to-output arcs
      - a pin missing from the LEF, and a Liberty syntax error
 
+The ECO stages check their own steps, and make stops when one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Checks
+     - Seen to fail on
+   * - ``make eco-source``
+     - that ``eco/status_palette_size.patch`` applies to the tree with no fuzz
+     - a tree in which one context line of ``rtl/plt_output.sv`` was changed ("1 out of 2 hunks FAILED",
+       make exit 2, no key written)
+   * - ``eco/route_nets.tcl``
+     - that every net to route is routed with no router marker left on the cut-down copy, and that the
+       router left every held net as it was
+     - on a small block, a first version that kept the held nets as ROUTED: the router ripped them up
+       without guides and ended with 83 markers
+   * - ``eco/route_merge.tcl``
+     - that every net with pins has wires, and that the router's rule check in the full layout finds no
+       marker on a rerouted net
+     - on a small block, the wires of one new net moved by one M2 track ("3 markers on rerouted nets")
+
+The patched bench was also run against the frozen RTL (a scratch copy of the project whose patched copy
+held release 1.0.1's ``rtl/``). Five runs fail, the first in ``apb`` with "read of 0x018 gave 00000005
+expected 00280005", so the ECO configuration's bench reads the patched cases and checks the new field.
+
 ``model/plt_model.py --check`` regenerates the bench vectors and compares them with the committed ones. It
 failed on a copy with one digit of ``expect_ec.hex`` changed and on a copy with a wrong register read
 value.

@@ -309,6 +309,8 @@ The limits compare with a sum of absolute differences over R, G and B. A range c
 take a few ``pclk`` cycles with ``apb_ready`` low. The core takes one snapshot for each such read, so all
 fields of a read come from the same core cycle.
 
+The palette size field came with release 1.1. In release 1.0.1, bits 31:17 of ``STATUS`` read 0.
+
 The palette size field of ``STATUS`` holds K of the last record whose trailer moved on ``ec_``, as in
 that record's header, so it is 0 for a record that is not palette-coded. It changes in the same core
 cycle as the record count. A read that counts N records therefore always shows the K of the N-th record

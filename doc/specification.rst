@@ -249,6 +249,10 @@ every flop can be a scan flop. Settings cross from the register domain by a four
 a shadow copy that stays stable while the request is high. Status crosses back the same way. Every
 crossing is bounded to 1.0 ns.
 
+The palette size of the last record sent came with release 1.1. The RTL in ``rtl/`` is the frozen design
+of release 1.0.1, and the release 1.1 RTL is that tree with ``eco/status_palette_size.patch`` applied, which
+make does in ``build/eco/source``. The paragraph below describes release 1.1.
+
 For each ``STATUS`` or ``ERRORS`` read the core copies all the status fields in one cycle into a snapshot
 (``status_data`` in ``plt_settings``), and the register file reads only that snapshot. The fields are the
 record count, the busy flag, the palette size of the last record sent and the two error counts.

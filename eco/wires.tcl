@@ -182,11 +182,20 @@ proc wire_box {net} {
 # free sites can sit against wires that the router drew when the sites held fill, so those nets are routed
 # again with the new ones.
 proc nets_near_cells {block cells distance layers} {
-  set boxes {}
+  # The cells' widened boxes are listed by the 2 um squares they touch, so each wire shape is compared only
+  # with the boxes in its own squares.
+  set square [expr {2 * [$block getDbUnitsPerMicron]}]
+  set squares {}
   foreach inst $cells {
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+    set widened [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
       [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+    lassign $widened x1 y1 x2 y2
+    for {set x [expr {$x1 / $square}]} {$x <= $x2 / $square} {incr x} {
+      for {set y [expr {$y1 / $square}]} {$y <= $y2 / $square} {incr y} {
+        dict lappend squares $x,$y $widened
+      }
+    }
   }
   set found {}
   set decoder [odb::dbWireDecoder]
@@ -223,10 +232,22 @@ proc nets_near_cells {block cells distance layers} {
         if {$shape_layer ni $layers} {
           continue
         }
-        foreach box $boxes {
-          lassign $box x1 y1 x2 y2
-          if {min($ax, $bx) <= $x2 && max($ax, $bx) >= $x1 && min($ay, $by) <= $y2 && max($ay, $by) >= $y1} {
-            set near 1
+        set sx1 [expr {min($ax, $bx)}]
+        set sx2 [expr {max($ax, $bx)}]
+        set sy1 [expr {min($ay, $by)}]
+        set sy2 [expr {max($ay, $by)}]
+        for {set x [expr {$sx1 / $square}]} {!$near && $x <= $sx2 / $square} {incr x} {
+          for {set y [expr {$sy1 / $square}]} {!$near && $y <= $sy2 / $square} {incr y} {
+            if {![dict exists $squares $x,$y]} {
+              continue
+            }
+            foreach box [dict get $squares $x,$y] {
+              lassign $box x1 y1 x2 y2
+              if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+                set near 1
+                break
+              }
+            }
           }
         }
       }

@@ -18,12 +18,12 @@ SIGNOFF PASS, with the project's own scripts and views passing (run r1). The tab
 gives each target against the figures of that run. Runs are described in
 [runs/README.rst](runs/README.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-Release 1.1 is not signed off. It adds the palette size K of the last record to `STATUS` (bits 22:17). The
-RTL, model, bench and documents carry the change, and the bench passes with it. The change is made as an
-ECO on release 1.0's layout by `eco/` (`make change`). Run e3 took that ECO through the netlist change,
-placement, hold cells and incremental global routing on release 1.0's final database, and was stopped in
-the first pass of detailed routing. At the head of this repository `make signoff` builds that ECO and
-signs it off; that has not been run.
+Release 1.1 adds the palette size K of the last record to `STATUS` (bits 22:17) as an ECO on the frozen
+design, and is not signed off yet. The tree holds the frozen design, release 1.0.1's RTL, bench, model and
+cases, and `make final` builds its layout from them. The change to those files is the patch
+`eco/status_palette_size.patch`, which make applies to a copy under the build folder, and the ECO is a
+set of scripts on the frozen final database with its own sign-off configuration,
+`signoff/ellsworth_plt_eco.toml`.
 
 | Target | Specification | Measured (run r1, release 1.0.1) | Source |
 |---|---|---|---|
@@ -46,8 +46,8 @@ signs it off; that has not been run.
 | IR drop | within 2% per rail | 1.45% VDD, 1.21% VSS at 52.5 mW | sign-off |
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
 
-The RTL of release 1.0 was frozen at commit fede0ef, and release 1.1 changes it only for the STATUS palette
-size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
+The RTL of release 1.0 was frozen at commit fede0ef, and the release 1.1 patch changes it only for the
+STATUS palette size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
 a core of 33,724 um2. Utilization is defined once in the specification, as the sign-off run reports it.
 
 ## Layout of the repository
@@ -62,6 +62,7 @@ a core of 33,724 um2. Utilization is defined once in the specification, as the s
 | `flow/` | ORFS configuration and the project's Tcl for each stage |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state simulation, flat timing, targets |
+| `eco/` | the release 1.1 change: its patch, the netlist comparison and the ECO scripts |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -77,30 +78,40 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ellsworth_plt.toml --only lock,design,bench,coverage,mutants`, the model's unit
-tests, the flow through global placement, `signoff run --early` on the placed database and
-`scripts/check_floorplan.py`.
+It runs `signoff run signoff/ellsworth_plt.toml --only lock,design,bench,coverage,mutants`, applies the
+ECO patch to a copy and runs `signoff run signoff/ellsworth_plt_eco.toml --only lock,design,bench` on it,
+runs the model's unit tests on the tree and on the copy, and then the flow through global placement,
+`signoff run --early` on the placed database and `scripts/check_floorplan.py`.
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
-    make synth floorplan place cts shift_hold grt route eco final   # the full flow on the current RTL
-    make start          # release 1.0's layout, rebuilt from commit 6ac3841's own files into build/start
-    make change         # the STATUS palette-size ECO on that layout, in the flow variant eco
-    make signoff        # start and ECO, then the sign-off run, the own checks and the views
-    make views          # the hand-off views from the signed database, each loaded back by its tool
+    make synth floorplan place cts shift_hold grt route eco final   # the frozen design, from the tree
+    make eco-source     # the tree copied to build/eco/source with eco/status_palette_size.patch applied
+    make change         # the ECO on the frozen final database, in the flow variant eco
+    make signoff        # both sign-off runs, then the own checks and the views on the ECO's database
+    make views          # the hand-off views from the ECO's database, each loaded back by its tool
 
 `shift_hold` is a session of its own after the clock tree that times the scan shift mode as sign-off does
 and repairs its hold, since the flow's other stages time only the functional mode. `eco` times the routed
 database in each mode on extracted wires and mends the last misses by threshold flavour, which keeps the
 routing valid. Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`)
 and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it
-runs the stage again. Detailed routing peaks at about 29 GB and takes about 3.5 hours.
+runs the stage again. Detailed routing of the full layout peaks at about 32 GB and takes about 3.3 hours.
 
-`start` extracts commit 6ac3841 with `git archive` and runs its own `make final`, so later changes to the
-flow leave the released layout as it was. `change` compares the synthesized netlists of the release and of
-the current RTL (`eco/cones.py`), builds the difference on the release's final database
-(`eco/palette_size.tcl`), and then runs the flavour-swap and finishing stages on it. The full flow stays
-for a change too large for an ECO.
+The ECO runs as stages of its own. `change_synth` synthesizes the patched copy. `change_plan` compares that
+netlist with the frozen one (`eco/cones.py`) and lists the registers and cells to build. `change_place`
+builds them on the frozen final database, stitches the new flops into the scan chains, places them with
+every frozen cell locked and adds hold cells to new scan links (`eco/palette_size.tcl`). The detailed
+router sweeps the whole block in its first passes however few nets it routes, so `change_wires` routes the
+changed nets on a copy cut down to the region of the change, with the wires there held fixed
+(`eco/route_nets.tcl`), and `change_route` builds those wires in the full layout and runs the router's
+rule check over them (`eco/route_merge.tcl`). The flavour-swap and finishing stages then run as in the
+full flow. A patch that no longer applies stops make.
+
+`make signoff` signs off the frozen design (`signoff/ellsworth_plt.toml`) beside the ECO's build, on 3
+cores (`FROZEN_SIGNOFF_CORES`), then the ECO (`signoff/ellsworth_plt_eco.toml`), whose `[frozen]` table
+holds the pins, pin order, outline and placement of the frozen design. Both runs record their rows in
+`runs/signoff.csv`.
 
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
