@@ -73,8 +73,9 @@ The ECO stages check their own steps, and make stops when one fails.
    * - ``eco/route_nets.tcl``
      - that every net to route is routed with no router marker left on the cut-down copy, and that the
        router left every held net as it was
-     - on a small block, a first version that kept the held nets as ROUTED: the router ripped them up
-       without guides and ended with 83 markers
+     - on a small block, the router stopped after its first pass (``DETAILED_ROUTE_END_ITERATION=0``):
+       "10 routing markers left". A first version kept the held nets as ROUTED, and the router ripped them
+       up without guides and reached 83 markers by its 60th pass
    * - ``eco/route_merge.tcl``
      - that every net with pins has wires, and that the router's rule check in the full layout finds no
        marker on a rerouted net
