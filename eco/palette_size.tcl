@@ -259,8 +259,10 @@ puts "ECO: [llength $new_insts] cells added, [llength $removed] removed: $remove
 
 # SCAN
 # The chains run from scan_in through SI and QN, with buffers and delay cells on some links. Each new flop
-# goes into one of the shortest chains, ahead of the chain's flop nearest to it, so the chains stay within
-# one flop of each other.
+# goes into one of the shortest chains, so the chains stay within one flop of each other, ahead of the
+# nearest flop on its own clock net where such a chain holds one, else ahead of the nearest flop. A link
+# between two clock branches can see tens of ps of skew in shift (run e3: -37.4 ps into a flop of another
+# branch), while the flops of one clock net see almost none.
 proc scan_successor {net} {
   set seen {}
   set queue [list $net]
@@ -316,16 +318,17 @@ foreach entry $registers {
     set position 0
     foreach iterm $links {
       set cost [distance [centre [$iterm getInst]] [centre $flop]]
+      set other_clock 1
       if {[[$iterm getInst] findITerm CLK] ne "NULL" && [pin_net [$iterm getInst] CLK] eq [pin_net $flop CLK]} {
-        set cost [expr {$cost / 4}]
+        set other_clock 0
       }
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $index $position]
+      if {$best eq "" || $other_clock < [lindex $best 0] || ($other_clock == [lindex $best 0] && $cost < [lindex $best 1])} {
+        set best [list $other_clock $cost $index $position]
       }
       incr position
     }
   }
-  lassign $best cost index position
+  lassign $best other_clock cost index position
   set links [lindex $chains $index]
   set next [lindex $links $position]
   set link_net [$next getNet]
@@ -335,7 +338,7 @@ foreach entry $registers {
   dict set touched [$link_net getName] 1
   lappend scan_inputs [$flop findITerm SI] $next
   lset chains $index [linsert $links $position [$flop findITerm SI]]
-  puts "ECO: [$flop getName] into chain $index ahead of [[$next getInst] getName]"
+  puts "ECO: [$flop getName] into chain $index ahead of [[$next getInst] getName], [expr {$other_clock ? "another" : "its own"}] clock net"
 }
 puts "ECO: chain lengths after [lmap links $chains { llength $links }]"
 
