@@ -78,8 +78,12 @@ The ECO stages check their own steps, and make stops when one fails.
        up without guides and reached 83 markers by its 60th pass
    * - ``eco/route_merge.tcl``
      - that every net with pins has wires, and that the router's rule check in the full layout finds no
-       marker on a rerouted net
-     - on a small block, the wires of one new net moved by one M2 track ("3 markers on rerouted nets")
+       marker on a rerouted net of a kind and layer that the same check of the frozen layout
+       (``eco/start_check.tcl``) does not show in the same box. That check reads 363 markers in the frozen
+       layout over the box of run e4's change (end-of-line keep-out, spacing, corner spacing and minimum
+       width on M2 to M5), a layout whose router ended with none and which sign-off passes
+     - on a small block, the wires of one new net moved by one M2 track ("3 markers of a kind the frozen
+       layout does not show here: Short on M2 ... Min Area on M2")
 
 The patched bench was also run against the frozen RTL (a scratch copy of the project whose patched copy
 held release 1.0.1's ``rtl/``). Five runs fail, the first in ``apb`` with "read of 0x018 gave 00000005
