@@ -139,8 +139,9 @@ $(STAMPS)/change_plan: $(STAMPS)/final $(STAMPS)/change_synth FORCE
 # The detailed router sweeps the whole block in its first passes however few nets it routes, so it runs on a
 # copy cut down to the region of the change (eco/route_nets.tcl), and eco/route_merge.tcl puts the new wires
 # into the full layout and checks them there against the frozen layout's own check (eco/start_check.tcl).
-$(eval $(call stage,change_place,$(STAMPS)/change_plan,eco/palette_size.tcl eco/wires.tcl flow/global_route.tcl,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/palette_size.tcl RUN_LOG_NAME_STEM=5_2_eco_place,5_2_eco_placed.odb,$(NUM_CORES),eco))
-$(eval $(call stage,change_wires,$(STAMPS)/change_place,eco/route_nets.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route,eco_wires.txt,$(ROUTE_CORES),eco))
+$(eval $(call stage,change_place,$(STAMPS)/change_plan,eco/palette_size.tcl flow/global_route.tcl,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/palette_size.tcl RUN_LOG_NAME_STEM=5_2_eco_place,5_2_eco_shift.odb,$(NUM_CORES),eco))
+$(eval $(call stage,change_hold,$(STAMPS)/change_place,eco/func_hold.tcl eco/wires.tcl flow/global_route.tcl constraints/func.sdc,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/func_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_func_hold,5_2_eco_placed.odb,$(NUM_CORES),eco))
+$(eval $(call stage,change_wires,$(STAMPS)/change_hold,eco/route_nets.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route,eco_wires.txt,$(ROUTE_CORES),eco))
 $(eval $(call stage,change_check,$(STAMPS)/change_wires,eco/start_check.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/start_check.tcl RUN_LOG_NAME_STEM=5_3_eco_start_check,eco_start_drc.rpt,$(ROUTE_CORES),eco))
 $(eval $(call stage,change_route,$(STAMPS)/change_check,eco/route_merge.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge,5_3_fillcell.odb,$(ROUTE_CORES),eco))
 $(eval $(call stage,change_func,$(STAMPS)/change_route,$(ECO_FUNC_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func,5_4_eco_swaps.txt,$(ROUTE_CORES),eco))

@@ -1,5 +1,4 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PROJECT_DIR)/eco/wires.tcl
 set plan_file $::env(ECO_PLAN)
 set results $::env(RESULTS_DIR)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -488,47 +487,34 @@ foreach entry $hold_cells {
 }
 check_placement -verbose
 
-# NEIGHBOURS
-set near [nets_near_cells $block $new_insts [expr {$micron / 10}] {M1 M2}]
-foreach net $near {
-  dict set touched [$net getName] 1
-}
-puts "ECO: [llength $near] routed nets pass within 0.1 um of a new cell on M1 or M2 and are routed again"
-
-# ROUTING
-# Only the touched nets lose their wires, and the router finds their pins again.
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# The database keeps global-routing guides for every net, and the detailed router takes each net with a
-# guide as one to route (run e1), so only the touched nets keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "ECO: $rerouted nets to route, guides cleared on $cleared routed nets"
-
-# The detailed router runs on a cut-down copy (eco/route_nets.tcl), and eco/route_merge.tcl puts its wires
-# into this database.
-write_db $results/5_2_eco_placed.odb
-set out [open $results/eco_nets.txt w]
+# HAND-OVER
+# The functional mode is timed in a session of its own (eco/func_hold.tcl), since one session holds the
+# constraints of one mode. Global routing records the nets changed so far, and the next session goes on
+# from there.
+global_route -end_incremental
+write_db $results/5_2_eco_shift.odb
+set out [open $results/eco_touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   if {[$block findNet $name] ne "NULL"} {
     puts $out $name
   }
+}
+close $out
+set out [open $results/eco_cells.txt w]
+foreach inst $new_insts {
+  puts $out [$inst getName]
+}
+close $out
+
+# Each data and scan input that the change gave a new driver, for the functional hold check.
+set out [open $results/eco_endpoints.txt w]
+foreach entry $readers {
+  puts $out [list [[instance [lindex $entry 0]] getName] D]
+}
+foreach entry $registers {
+  puts $out [list [[instance [lindex $entry 0]] getName] D]
+}
+foreach iterm [lsort -unique $scan_inputs] {
+  puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 close $out

@@ -107,8 +107,8 @@ foreach inst [$block getInsts] {
 puts "ECO: kept [dict size $held_nets] routed nets and [llength [$block getInsts]] cells; removed $removed_nets nets and $removed_insts cells"
 
 # HELD WIRES
-# The router takes a net whose first path is FIXED as fixed and never rips it up, so the held nets, which have
-# no guides here, get their wires again as FIXED and only the nets to route move.
+# The router takes a net whose first path is FIXED as fixed and never rips it up, so the held nets get their
+# wires again as FIXED and only the nets to route move.
 write_def $results/eco_route_before.def
 set before [def_routing $results/eco_route_before.def]
 foreach name [dict keys $before] {
@@ -124,6 +124,10 @@ foreach name [dict keys $before] {
 }
 
 # ROUTE
+# The router passes spacing to FIXED wires that sign-off does not: run e4's first attempt left a corner
+# spacing miss on M4 between a new wire and a held one. After each routing the held wires are made ROUTED
+# again and the router's rule check runs over the region. A held net in a marker with a routed net is then
+# routed too, from the guides that it kept, and the router runs again, up to three times.
 set route_arguments {}
 append_env_var route_arguments dbProcessNode -db_process_node 1
 append_env_var route_arguments OR_SEED -or_seed 1
@@ -132,7 +136,58 @@ append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_arguments
+
+set xs [lmap key [dict keys $region] { lindex [split $key ,] 0 }]
+set ys [lmap key [dict keys $region] { lindex [split $key ,] 1 }]
+set region_box [list [expr {[tcl::mathfunc::min {*}$xs] * $square}] [expr {[tcl::mathfunc::min {*}$ys] * $square}] \
+  [expr {([tcl::mathfunc::max {*}$xs] + 1) * $square}] [expr {([tcl::mathfunc::max {*}$ys] + 1) * $square}]]
+
+proc held_type {block held_nets before type} {
+  foreach name [dict keys $before] {
+    set net [$block findNet $name]
+    if {![dict exists $held_nets [$net getName]]} {
+      continue
+    }
+    lassign [dict get $before $name] rule tokens
+    build_wire $block $net [list $rule [lreplace $tokens 0 0 $type]]
+  }
+}
+
+for {set round 1} {1} {incr round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_arguments
+  held_type $block $held_nets $before ROUTED
+  drt::check_drc -box $region_box -output_file $::env(REPORTS_DIR)/eco_route_check_$round.rpt
+  set report [open $::env(REPORTS_DIR)/eco_route_check_$round.rpt]
+  set text [read $report]
+  close $report
+  set pairs {}
+  foreach {entry sources} [regexp -all -inline {violation type: [^\n]*\n\s*srcs:([^\n]*)} $text] {
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+    set routed [llength [lmap name $names { expr {[dict exists $routed_nets $name] ? 1 : [continue]} }]]
+    foreach name $names {
+      if {$routed && [dict exists $held_nets $name]} {
+        dict set pairs $name 1
+      }
+    }
+  }
+  puts "ECO: routing round $round, [regexp -all {violation type} $text] markers in the region, [dict size $pairs] held nets in a marker with a routed net: [dict keys $pairs]"
+  if {![dict size $pairs]} {
+    break
+  }
+  if {$round == 3} {
+    error "ECO: held nets still in markers with routed nets after three rounds: [dict keys $pairs]"
+  }
+  foreach name [dict keys $pairs] {
+    set net [$block findNet $name]
+    dict unset held_nets $name
+    dict set routed_nets $name $net
+    odb::dbWire_destroy [$net getWire]
+    if {![llength [$net getGuides]]} {
+      error "ECO: held net $name has no guides to route it by"
+    }
+  }
+  held_type $block $held_nets $before FIXED
+}
 
 # WIRES
 write_def $results/eco_route_after.def
@@ -147,7 +202,7 @@ foreach name [dict keys $after] {
   if {[dict exists $routed_nets [$net getName]]} {
     puts $out [list $name [dict get $after $name]]
     incr written
-  } elseif {[dict exists $held_nets [$net getName]] && [dict get $after $name] ne [lreplace [dict get $before $name] 1 1 [lreplace [lindex [dict get $before $name] 1] 0 0 FIXED]]} {
+  } elseif {[dict exists $held_nets [$net getName]] && [dict get $after $name] ne [dict get $before $name]} {
     error "ECO: the router changed the held net $name"
   }
 }

@@ -15,11 +15,10 @@ gds = "build/results/asap7/ellsworth_plt/eco/6_final.gds"
 start = "build/results/asap7/ellsworth_plt/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "FILLER*",
   "_105329_", "_105330_", "_105331_", "_105332_", "_105333_", "_105334_", "_105335_", "_105336_",
   "_105337_", "_105338_", "_105339_", "_105340_", "_105341_", "_105342_", "_105343_",
 ]
-reason = "fill cells are taken out for the new cells and put back after them, so the filler instances differ; the other names are the cells of the old read multiplexer of apb_rdata[22:17], which drive nothing once those registers read the new logic and are removed"
+reason = "the cells of the old read multiplexer of apb_rdata[22:17], which drive nothing once those registers read the new logic, and which the ECO removes"
 
 # ECO GOALS
 [[goal]]
