@@ -125,7 +125,9 @@ foreach entry $registers {
 }
 
 # LEAVES
-# Existing pins that the new logic reads. An input port is read behind its port buffer.
+# Existing pins that the new logic reads. An input port is read behind its port buffer, which on the APB
+# inputs is a hold cell (run e4's first attempt read the ports themselves, and sign-off found four ports
+# that met logic with no buffer between).
 foreach leaf $leaves {
   lassign $leaf bit kind name
   if {$kind eq "port"} {
@@ -135,7 +137,7 @@ foreach leaf $leaves {
     }
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set buffer [[lindex $loads 0] getInst]
       set net [pin_net $buffer Y]
     }
