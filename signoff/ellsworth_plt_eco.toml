@@ -21,9 +21,20 @@ except = [
 reason = "the cells of the old read multiplexer of apb_rdata[22:17], which drive nothing once those registers read the new logic, and which the ECO removes"
 
 # ECO GOALS
+# No frozen cell moves. The plan builds 82 cells (12 registers and 70 logic cells), and each of the 42 new
+# data and scan inputs may take up to two hold cells, so at most 166 cells are added. At most 1% of the
+# frozen design's 75,845 signal nets are routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 166
+
+[[goal]]
+figure = "nets_rerouted"
+max = 758
 
 # MODES
 [[mode]]
