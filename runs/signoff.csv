@@ -13,3 +13,17 @@ ellsworth_plt,setup_slack_ns,0.018194
 ellsworth_plt,synth_cells,70734
 ellsworth_plt,timed_endpoints,82751
 ellsworth_plt,wire_length_um,487221
+ellsworth_plt_eco,bench_cu_interval_cycles,1674
+ellsworth_plt_eco,cell_area_um2,12547
+ellsworth_plt_eco,core_area_um2,33724.1
+ellsworth_plt_eco,die_area_um2,35308.4
+ellsworth_plt_eco,excepted_endpoints,202
+ellsworth_plt_eco,exceptions,9
+ellsworth_plt_eco,hold_slack_ns,0.007092
+ellsworth_plt_eco,max_delays_ns,1
+ellsworth_plt_eco,period_ns,1
+ellsworth_plt_eco,power_mw,52.5107
+ellsworth_plt_eco,setup_slack_ns,0.015236
+ellsworth_plt_eco,synth_cells,70313
+ellsworth_plt_eco,timed_endpoints,82811
+ellsworth_plt_eco,wire_length_um,488812
