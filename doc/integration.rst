@@ -8,7 +8,8 @@ signal pins on all four edges, grouped by interface. Each of the eight encoder c
 The figures below are from release 1.0.1 (commit f3d88d1): the final database of run r1, which rebuilt
 release 1.0's layout (run p4) from its own commit, and the sign-off run and views of r1
 (``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 adds the palette size to ``STATUS`` as an ECO on
-this layout. That ECO is not yet routed or signed off (run e3), so its views are not delivered.
+this layout (run e4). Its outline, pins and placement of the frozen cells are those of 1.0.1, and the
+figures that it changes are listed under Release 1.1 at the end of this note.
 
 Outline
 -------
@@ -457,6 +458,55 @@ estimates:
 - the SRAM clock insertion delays, in this note and in the timing models;
 - the power of the SRAMs, the total power and the IR drop;
 - the slack of every path into or out of an SRAM inside the block.
+
+Release 1.1
+-----------
+
+The ECO of run e4 (``runs/e4.rst``) adds 133 cells to the frozen layout in free sites, removes 15 and
+routes 479 nets again. Sign-off's ``frozen`` check found the pins, pin order, outline and placement of
+every frozen cell unchanged. ``make views-only`` on the ECO's final database wrote every view and loaded it
+back: the abstract of 214.38 x 164.70 um with 327 signal pins and the keep-out open on M1 to M7, the two
+netlists with 76,556 and 186,245 instances, each Liberty model with 173 setup, 171 hold and 149
+clock-to-output arcs, and both SDC files equal to the port summary on all 22 interface lines. The figures
+that differ from release 1.0.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (run r1)
+     - 1.1 (run e4)
+   * - APB inputs, setup slack SS, hold slack FF
+     - 1,720.0 ps, 13.6 ps
+     - 1,709.7 ps, 12.9 ps
+   * - APB outputs, setup slack SS, hold slack FF
+     - 2,469.6 ps, 36.0 ps
+     - 2,463.6 ps, 36.5 ps
+   * - ``cost_ready``, setup slack SS (port summary, sign-off)
+     - 17.9 ps, 18.2 ps
+     - 17.8 ps, 15.2 ps
+   * - ``clk`` flop sinks
+     - 15,842
+     - 15,854
+   * - ``pclk`` insertion SS, mean and range
+     - 192.5 ps, 184.4 to 202.4 ps
+     - 192.9 ps, 184.7 to 203.2 ps
+   * - scan flops, chain lengths
+     - 16,006, 1,000 and 1,001
+     - 16,018, 1,001 and 1,002
+   * - placed cells, standard-cell area
+     - 76,428, 12,535 um2
+     - 76,546, 12,547 um2
+   * - power at the workload, IR drop VDD and VSS
+     - 52.50 mW, 1.45% and 1.21%
+     - 52.51 mW, 1.45% and 1.21%
+
+The ports.tcl figure for ``cost_ready`` and sign-off's differ by 2.6 ps in 1.1, against 0.3 ps in 1.0.1.
+The two take the SPEF of the views and sign-off's own extraction respectively, and why the gap grew after
+the ECO was not looked into. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
+1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. The views
+of 1.1 come from a database signed off in the working checkout (run e4). 1.1 is not released, since its
+release check from an empty build folder has not run to its end.
 
 Sign-off status
 ---------------

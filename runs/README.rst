@@ -119,6 +119,26 @@ area without macros.
      - 1,129 at 50% of the first pass
      - -
      - `e3.rst <e3.rst>`_
+   * - r2
+     - 17af236 (frozen design from the tree), sign-off at 702721c
+     - GDS and sign-off: SIGNOFF PASS, figures equal to r1's
+     - +18.2 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 12,535 (sign-off, after routing)
+     - `r2.rst <r2.rst>`_
+   * - e4
+     - r2's final database, ECO at 759e138, sign-off at 7cd7653
+     - STATUS palette-size ECO, GDS and sign-off with its own configuration: SIGNOFF PASS
+     - +15.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0 (497 nets)
+     - 0 on the cut-down copy; sign-off deck 0
+     - 12,547 (sign-off, after routing)
+     - `e4.rst <e4.rst>`_, first attempt failed sign-off on four checks
 
 Releases
 --------
@@ -142,10 +162,13 @@ Each release is named by its commit.
      - SIGNOFF PASS in run r1, with the corrected hand-off views
    * - 1.1
      - not yet released
-     - the STATUS palette-size ECO on release 1.0's layout (run e3, not completed)
-     - not run
+     - the STATUS palette-size ECO (run e4) on the frozen design rebuilt from the tree (run r2)
+     - SIGNOFF PASS for the frozen design (r2) and for the ECO (e4) in the working checkout; the release
+       check from an empty build folder is not complete
 
-The layout picture in ``runs/layout.png`` is the final p4 database, with the power grid hidden. Run r1
-rebuilt the same layout: the same cell count, wire length and sign-off figures. The
+The layout picture in ``runs/layout.png`` is run e4's final database (release 1.1's ECO), with the power
+grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
+the picture looks as p4's did. Runs r1 and r2 rebuilt p4's layout: the same cell count, wire length and
+sign-off figures. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
 the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.

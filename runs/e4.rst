@@ -75,8 +75,8 @@ outline and placement among it (cells added 96, removed 15, moved 0, nets rerout
 Second attempt
 --------------
 
-The scripts at commit 1e06bb5 and the two commits after it ran from ``change_place`` on, with
-``change_synth`` and ``change_plan`` unchanged.
+The scripts at commit 759e138 ran from ``change_place`` on, with ``change_synth`` and ``change_plan``
+unchanged, and the sign-off run was made at 7cd7653, which added the configuration's goals.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,123 @@ The flow's own timing on extracted wires, before the flavour-swap stages (5_4_ec
    * - ECO second attempt, shift
      - +6,770.9 ps
      - +6.6 ps
+
+Sign-off
+--------
+
+``signoff run signoff/ellsworth_plt_eco.toml -j 10 --record`` on the second attempt's database: **SIGNOFF
+PASS**, 29 passed (antenna, rebuilt, levels and faults not applicable; record not compared, since this run
+wrote the configuration's first rows into runs/signoff.csv). ``frozen`` passed with the pins, the pin
+order, the outline and the placement of the frozen design unchanged, and the 15 listed cells the only
+ones removed. ``equiv`` proved the layout's netlist against the patched copy's synthesis (16,018
+registers) and ``rtl`` against the patched RTL. The goals of the configuration:
+
+::
+
+   goals cells_moved 0 (at most 0)
+   goals cells_added 133 (at most 166)
+   goals nets_rerouted 479 (at most 758)
+
+The 133 cells are the plan's 82 (12 flops, 70 logic cells), 14 hold cells on scan links for shift and 37
+hold cells for the functional mode. The 479 nets are 0.6% of the frozen design's 75,845. The ceilings of
+the configuration come from the plan: 82 cells and up to two hold cells for each of the 42 new data and
+scan inputs, and 1% of the frozen design's signal nets.
+
+Slack before (run r2, the frozen design) and after (this run), in ps, from the two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS before
+     - SS after
+     - TT before
+     - TT after
+     - FF before
+     - FF after
+   * - setup, func
+     - +18.2
+     - +15.2
+     - +127.1
+     - +125.5
+     - +186.9
+     - +186.9
+   * - hold, func
+     - +19.5
+     - +19.5
+     - +11.1
+     - +11.0
+     - +6.8
+     - +7.1
+   * - setup, shift
+     - +6,750.1
+     - +6,752.7
+     - +7,037.8
+     - +7,039.0
+     - +7,183.8
+     - +7,185.2
+   * - hold, shift
+     - +19.5
+     - +19.5
+     - +11.1
+     - +11.0
+     - +6.8
+     - +7.1
+
+The worst setup path is the frozen design's own (``cost_ready`` to a clock gate), 3.0 ps slower at SS
+after the neighbouring nets were routed again. The worst hold path in both modes is the frozen design's
+scan link from ``stage2_tag[59]`` into ``u_ingest.sequence_count[0]``, so every new link is above +7.1 ps
+at FF. The link into ``lane_distance[217]``, 4 ps under the shift-hold margin on placement estimates in e3 and
+in this run's ``change_place`` (+1.0 ps), went from +1.0 to +28.4 ps in the functional session with its
+hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (r2)
+     - ECO (e4)
+   * - placed cells
+     - 76,428
+     - 76,546
+   * - registers
+     - 16,006
+     - 16,018
+   * - standard-cell area
+     - 12,535 um2
+     - 12,547 um2
+   * - wire length
+     - 487,220 um
+     - 488,812 um
+   * - power, workload at TT
+     - 52.50 mW
+     - 52.51 mW
+   * - IR drop VDD, VSS
+     - 1.45%, 1.21%
+     - 1.45%, 1.21%
+   * - port skew on ``clk``, SS
+     - 42.8 ps
+     - 42.8 ps
+   * - clock slew, TT
+     - 57.4 ps
+     - 57.4 ps
+
+Own scripts and views on the ECO database passed: ``check_floorplan.py`` (8 passed, 16 chains of 1,001 to
+1,002 flops), ``scan_shift_sim.py`` (16,018 flops in 16 chains of 1,001 to 1,002), ``four_state_sim.py``
+on the patched RTL, ``flat_timing.py`` and ``check_targets.py`` (utilization 53.0%, SLVT 8.7% of 76,546
+cells, keep-out empty, 327 pins on their edges, CU interval 1,674 cycles). ``make views-only`` wrote and
+loaded every view: the abstract with the keep-out open on M1 to M7, 76,556 and 186,245 instances in the
+two netlists, 173 setup, 171 hold and 149 clock-to-output arcs in each Liberty model, and both SDC files
+equal to the port summary.
+
+What failed or went unchecked
+-----------------------------
+
+- These steps ran one by one in the working checkout (``make change``, then ``signoff run``, the own
+  scripts and ``make views-only``), with the frozen design's sign-off beside the ECO's first stages. ``make
+  signoff`` as a whole, which runs them in that order, was not run at this commit, and the release check
+  from an empty build folder was not run for 1.1.
+- DRC in sign-off samples windows of the layout, as for every run.
+- The router's rule check on the full layout reads one marker on rerouted nets (corner spacing on M3
+  between two new wires), which neither the router on the cut-down copy nor sign-off's routing check
+  reports.

@@ -4,8 +4,9 @@ Run r2: the frozen design rebuilt from the tree
 With release 1.1 made as an ECO in the form the specification sets, the tree holds the frozen design again
 (release 1.0.1's RTL, bench, model and cases), and ``make final`` builds it from the tree with no
 ``git archive``. A fresh clone at commit 17af236, beside the lock, ran ``make final`` into an empty build
-folder. The working checkout then signed the result off with ``signoff/ellsworth_plt.toml`` at commit
-c442c27, whose flow files and RTL are those of 17af236, so every stage read "inputs unchanged".
+folder. The working checkout, whose build folder linked the clone's results, then signed the result off with
+``signoff/ellsworth_plt.toml`` at commit 702721c, whose flow files, RTL and sign-off configuration are
+those of 17af236.
 
 The rebuild is the first half of the 1.1 release check. Committed files changed after it (the ECO scripts,
 the Makefile's ECO section, the ECO configuration and the documents), but none of the frozen stages'

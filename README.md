@@ -14,37 +14,42 @@ rebuilt by make from that commit's own files into an empty build folder, and its
 corrected: the abstract leaves the monitor keep-out open, each SDC stands alone, the pins are fixed by a
 pin file, and one SPEF serves every corner. In a fresh clone whose build folder started empty, `make
 start` rebuilt the layout in 4 h 16 min, and `make signoff` at commit f3d88d1 then reused it and gave
-SIGNOFF PASS, with the project's own scripts and views passing (run r1). The table
-gives each target against the figures of that run. Runs are described in
+SIGNOFF PASS, with the project's own scripts and views passing (run r1). Runs are described in
 [runs/README.rst](runs/README.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
 Release 1.1 adds the palette size K of the last record to `STATUS` (bits 22:17) as an ECO on the frozen
-design, and is not signed off yet. The tree holds the frozen design, release 1.0.1's RTL, bench, model and
+design, and is not released yet. The tree holds the frozen design, release 1.0.1's RTL, bench, model and
 cases, and `make final` builds its layout from them. The change to those files is the patch
 `eco/status_palette_size.patch`, which make applies to a copy under the build folder, and the ECO is a
-set of scripts on the frozen final database with its own sign-off configuration,
-`signoff/ellsworth_plt_eco.toml`.
+chain of scripts on the frozen final database with its own sign-off configuration,
+`signoff/ellsworth_plt_eco.toml`. In the working checkout the frozen design, rebuilt from the tree into an
+empty build folder, signed off with figures equal to release 1.0.1's (run r2), and the ECO on it signed
+off at commit 7cd7653 (run e4): SIGNOFF PASS with 29 passed, the frozen pins, outline and placement kept,
+133 cells added, 15 removed and 479 of 75,845 nets routed again, and every own script and view passing.
+The release check of 1.1, `make signoff` from a fresh clone with an empty build folder, has not been run to
+its end, so no commit is named release 1.1. The table gives each target against run e4's figures.
 
-| Target | Specification | Measured (run r1, release 1.0.1) | Source |
+| Target | Specification | Measured (run e4, the 1.1 ECO, commit 7cd7653) | Source |
 |---|---|---|---|
 | Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal |
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +18.2 ps at SS (`cost_ready` to a clock gate) | sign-off |
-| Hold, func | met at every corner, 8 ps uncertainty | +19.5 ps SS, +11.1 ps TT, +6.8 ps FF | sign-off |
-| Hold, shift | met at every corner | +19.5 ps SS, +11.1 ps TT, +6.8 ps FF | sign-off |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +15.2 ps at SS (`cost_ready` to a clock gate) | sign-off |
+| Hold, func | met at every corner, 8 ps uncertainty | +19.5 ps SS, +11.0 ps TT, +7.1 ps FF | sign-off |
+| Hold, shift | met at every corner | +19.5 ps SS, +11.0 ps TT, +7.1 ps FF | sign-off |
 | APB clock | 200 MHz, asynchronous, 100 ps | met in func at every corner | sign-off |
 | Clock slew | at most 60 ps at TT | 57.4 ps | sign-off |
 | Data slew | at most 0.32 ns | 0.301 ns at SS | sign-off |
-| Port clock arrival | within 5% of the period of the mean | 42.8 ps at SS on `clk` (238 port registers), 8.1 ps on `pclk` | sign-off |
+| Port clock arrival | within 5% of the period of the mean | 42.8 ps at SS on `clk` (238 port registers), 8.2 ps on `pclk` | sign-off |
 | Outline | 1.3:1 rectangle at 46% starting utilization | 214.38 x 164.70 um, 46.0%, 53.0% after routing | sign-off, `scripts/check_floorplan.py` |
 | Keep-out | no cell or M1 to M7 shape in 25 x 25 um at the southwest | nothing inside | `scripts/check_targets.py` |
-| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,000 and 1,001 flops, shift simulation of the final netlist passes, 445 clock gates | `scripts/scan_shift_sim.py` |
-| SLVT share | at most 25% of cells | 8.7% of 76,428 cells | `scripts/check_targets.py` |
-| Cells | 142,000 planned in the limits (first estimate 50,000) | 70,734 after synthesis, 76,428 placed, ten macros | sign-off |
+| Scan | 16 chains balanced to one flop, clock gating throughout | 16 chains of 1,001 and 1,002 flops, shift simulation of the final netlist passes | `scripts/scan_shift_sim.py` |
+| SLVT share | at most 25% of cells | 8.7% of 76,546 cells | `scripts/check_targets.py` |
+| Cells | 142,000 planned in the limits (first estimate 50,000) | 70,313 after synthesis, 76,546 placed, ten macros | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | sign-off |
 | Routing | no DRC marker, M1 to M7 for signals | 0 router markers, 0 deck markers beyond stock rules, nothing above M7 | sign-off |
 | IR drop | within 2% per rail | 1.45% VDD, 1.21% VSS at 52.5 mW | sign-off |
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
+| ECO | frozen pins, pin order, outline and placement; no cell moved; at most 166 cells added and 758 nets rerouted | all kept, 0 moved, 133 added, 15 removed, 479 rerouted | sign-off (`frozen`, goals) |
 
 The RTL of release 1.0 was frozen at commit fede0ef, and the release 1.1 patch changes it only for the
 STATUS palette size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
@@ -101,12 +106,14 @@ runs the stage again. Detailed routing of the full layout peaks at about 32 GB a
 The ECO runs as stages of its own. `change_synth` synthesizes the patched copy. `change_plan` compares that
 netlist with the frozen one (`eco/cones.py`) and lists the registers and cells to build. `change_place`
 builds them on the frozen final database, stitches the new flops into the scan chains, places them with
-every frozen cell locked and adds hold cells to new scan links (`eco/palette_size.tcl`). The detailed
-router sweeps the whole block in its first passes however few nets it routes, so `change_wires` routes the
-changed nets on a copy cut down to the region of the change, with the wires there held fixed
-(`eco/route_nets.tcl`), and `change_route` builds those wires in the full layout and runs the router's
-rule check over them (`eco/route_merge.tcl`). The flavour-swap and finishing stages then run as in the
-full flow. A patch that no longer applies stops make.
+every frozen cell locked and adds hold cells to new scan links for shift (`eco/palette_size.tcl`).
+`change_hold` times the functional mode in a session of its own and puts hold cells in front of new data
+and scan inputs (`eco/func_hold.tcl`). The detailed router sweeps the whole block in its first passes
+however few nets it routes, so `change_wires` routes the changed nets on a copy cut down to the region of
+the change, with the wires there held fixed (`eco/route_nets.tcl`). `change_check` runs the router's rule
+check on the frozen layout over the same region (`eco/start_check.tcl`), and `change_route` builds the new
+wires in the full layout and checks them against it (`eco/route_merge.tcl`). The flavour-swap and finishing
+stages then run as in the full flow. A patch that no longer applies stops make.
 
 `make signoff` signs off the frozen design (`signoff/ellsworth_plt.toml`) beside the ECO's build, on 3
 cores (`FROZEN_SIGNOFF_CORES`), then the ECO (`signoff/ellsworth_plt_eco.toml`), whose `[frozen]` table
