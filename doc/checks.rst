@@ -71,11 +71,14 @@ The ECO stages check their own steps, and make stops when one fails.
      - a tree in which one context line of ``rtl/plt_output.sv`` was changed ("1 out of 2 hunks FAILED",
        make exit 2, no key written)
    * - ``eco/route_nets.tcl``
-     - that every net to route is routed with no router marker left on the cut-down copy, and that the
-       router left every held net as it was
+     - that every net to route is routed with no router marker left on the cut-down copy, that the router
+       left every held net as it was, and that after three routing rounds no held net is still in a rule
+       check marker with a new wire
      - on a small block, the router stopped after its first pass (``DETAILED_ROUTE_END_ITERATION=0``):
        "10 routing markers left". A first version kept the held nets as ROUTED, and the router ripped them
-       up without guides and reached 83 markers by its 60th pass
+       up without guides and reached 83 markers by its 60th pass. The second round was tried on a small
+       block with a copy of the script that took every held net in a marker: three held nets were routed
+       again and the region's check then read no marker
    * - ``eco/route_merge.tcl``
      - that every net with pins has wires, and that the router's rule check in the full layout finds no
        marker on a rerouted net of a kind and layer that the same check of the frozen layout
