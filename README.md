@@ -101,7 +101,8 @@ and repairs its hold, since the flow's other stages time only the functional mod
 database in each mode on extracted wires and mends the last misses by threshold flavour, which keeps the
 routing valid. Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`)
 and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it
-runs the stage again. Detailed routing of the full layout peaks at about 32 GB and takes about 3.3 hours.
+runs the stage again. Detailed routing of the full layout peaks at about 32 GB and took 79 minutes in run r2
+and 3 h 19 min in run r1, which shared the machine with other runs.
 
 The ECO runs as stages of its own. `change_synth` synthesizes the patched copy. `change_plan` compares that
 netlist with the frozen one (`eco/cones.py`) and lists the registers and cells to build. `change_place`
