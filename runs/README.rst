@@ -164,7 +164,7 @@ Each release is named by its commit.
      - not yet released
      - the STATUS palette-size ECO (run e4) on the frozen design rebuilt from the tree (run r2)
      - SIGNOFF PASS for the frozen design (r2) and for the ECO (e4) in the working checkout; the release
-       check from an empty build folder is not complete
+       check (``make signoff`` in the clone of r2 at 8c4d632) had not finished when this was written
 
 The layout picture in ``runs/layout.png`` is run e4's final database (release 1.1's ECO), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
