@@ -505,8 +505,9 @@ The ports.tcl figure for ``cost_ready`` and sign-off's differ by 2.6 ps in 1.1, 
 The two take the SPEF of the views and sign-off's own extraction respectively, and why the gap grew after
 the ECO was not looked into. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
 1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. The views
-of 1.1 come from a database signed off in the working checkout (run e4). 1.1 is not released, since its
-release check from an empty build folder has not run to its end.
+of 1.1 come from a database signed off in the working checkout (run e4). 1.1 is not released: its release
+check (run r3) built the ECO again and failed sign-off on one corner-spacing marker, since the ECO's router
+does not repeat its routing run to run.
 
 Sign-off status
 ---------------

@@ -139,6 +139,16 @@ area without macros.
      - 0 on the cut-down copy; sign-off deck 0
      - 12,547 (sign-off, after routing)
      - `e4.rst <e4.rst>`_, first attempt failed sign-off on four checks
+   * - r3
+     - r2's build folder, ``make signoff`` at 8c4d632
+     - release check of 1.1: frozen design SIGNOFF PASS, ECO SIGNOFF FAIL (routing)
+     - passed (ECO sign-off)
+     - 0
+     - passed
+     - 0 (497 nets)
+     - 1 sign-off routing marker (corner spacing, M2)
+     - -
+     - `r3.rst <r3.rst>`_
 
 Releases
 --------
@@ -164,7 +174,8 @@ Each release is named by its commit.
      - not yet released
      - the STATUS palette-size ECO (run e4) on the frozen design rebuilt from the tree (run r2)
      - SIGNOFF PASS for the frozen design (r2) and for the ECO (e4) in the working checkout; the release
-       check (``make signoff`` in the clone of r2 at 8c4d632) had not finished when this was written
+       check (run r3, ``make signoff`` in the clone of r2 at 8c4d632) passed the frozen design and failed
+       the ECO on one corner-spacing marker
 
 The layout picture in ``runs/layout.png`` is run e4's final database (release 1.1's ECO), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so

@@ -257,14 +257,13 @@ What failed or went unchecked
 
 - These steps ran one by one in the working checkout (``make change``, then ``signoff run``, the own
   scripts and ``make views-only``), with the frozen design's sign-off beside the ECO's first stages.
-- The release check, ``make signoff`` in the fresh clone at commit 8c4d632 on the build folder that run
-  r2's ``make final`` filled, found every frozen stage unchanged and ran the ECO's stages again. They did
-  not give this run's layout: the same 497 nets were routed, but the router's markers by pass on the
-  cut-down copy were 838, 62, 26, ... 0 against 804, 34, 32, ... 0 here, and the full-layout check read six
-  markers on rerouted nets (end-of-line and spacing on M5 on one net, corner spacing on M2) against one.
-  The router on the cut-down copy is therefore not repeatable run to run at 12 threads, unlike the full
-  route of runs r1 and r2. That check had not finished its sign-off runs when this record was written.
-- DRC in sign-off samples windows of the layout, as for every run.
-- The router's rule check on the full layout reads one marker on rerouted nets (corner spacing on M3
-  between two new wires), which neither the router on the cut-down copy nor sign-off's routing check
+- The release check (run r3), ``make signoff`` in the fresh clone at commit 8c4d632 on the build folder
+  that run r2's ``make final`` filled, found every frozen stage unchanged and ran the ECO's stages again.
+  They did not give this run's layout: the same 497 nets were routed, but the router's markers by pass on
+  the cut-down copy were 838, 62, 26, ... 0 against 804, 34, 32, ... 0 here, and the full-layout check read
+  six markers on rerouted nets against one. The router on the cut-down copy is therefore not repeatable
+  run to run at 12 threads, unlike the full route of runs r1 and r2, and r3's ECO failed sign-off on one
+  corner spacing between two new wires (``runs/r3.rst``).
+- The router's rule check on the full layout reads one marker on rerouted nets in this run (corner spacing
+  on M3 between two new wires), which neither the router on the cut-down copy nor sign-off's routing check
   reports.

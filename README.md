@@ -26,10 +26,11 @@ chain of scripts on the frozen final database with its own sign-off configuratio
 empty build folder, signed off with figures equal to release 1.0.1's (run r2), and the ECO on it signed
 off at commit 7cd7653 (run e4): SIGNOFF PASS with 29 passed, the frozen pins, outline and placement kept,
 133 cells added, 15 removed and 479 of 75,845 nets routed again, and every own script and view passing.
-The release check of 1.1, `make signoff` in a fresh clone whose build folder r2's `make final` had filled
-from empty, found the frozen stages unchanged and built the ECO again at commit 8c4d632, but had not
-finished its sign-off runs when this was written, so no commit is named release 1.1. Its ECO routing
-differed from e4's (`runs/e4.rst`). The table gives each target against run e4's figures.
+The release check of 1.1 (run r3), `make signoff` at commit 8c4d632 in a fresh clone whose build folder
+r2's `make final` had filled from empty, found the frozen stages unchanged and signed the frozen design off
+again, but the ECO it built again failed sign-off on one routing marker: a corner spacing on M2 between two
+rerouted nets. The router on the cut-down copy did not repeat e4's routing, and the miss stands in
+`signoff/pending`. Release 1.1 is therefore not signed off, and no commit is named release 1.1. The table gives each target against run e4's figures.
 
 | Target | Specification | Measured (run e4, the 1.1 ECO, commit 7cd7653) | Source |
 |---|---|---|---|
