@@ -142,8 +142,24 @@ $(STAMPS)/change_plan: $(STAMPS)/final $(STAMPS)/change_synth FORCE
 $(eval $(call stage,change_place,$(STAMPS)/change_plan,eco/palette_size.tcl flow/global_route.tcl,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/palette_size.tcl RUN_LOG_NAME_STEM=5_2_eco_place,5_2_eco_shift.odb,$(NUM_CORES),eco))
 $(eval $(call stage,change_hold,$(STAMPS)/change_place,eco/func_hold.tcl eco/wires.tcl flow/global_route.tcl constraints/func.sdc,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/func_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_func_hold,5_2_eco_placed.odb,$(NUM_CORES),eco))
 $(eval $(call stage,change_wires,$(STAMPS)/change_hold,eco/route_nets.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route,eco_wires.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_check,$(STAMPS)/change_wires,eco/start_check.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/start_check.tcl RUN_LOG_NAME_STEM=5_3_eco_start_check,eco_start_drc.rpt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_route,$(STAMPS)/change_check,eco/route_merge.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge,5_3_fillcell.odb,$(ROUTE_CORES),eco))
+$(eval $(call stage,change_check,$(STAMPS)/change_wires,eco/start_check.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/start_check.tcl RUN_LOG_NAME_STEM=5_3_eco_start_check,eco_start_check.txt,$(ROUTE_CORES),eco))
+# change_route merges and checks in rounds: round N puts the wires in and checks them (eco/route_merge.tcl),
+# and when a marker counts, eco/route_nets.tcl routes its nets again on that layout before round N + 1.
+# route_merge.tcl writes 5_3_fillcell.odb only when no marker counts, and stops the stage in round 3.
+CHANGE_ROUTE_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run
+$(STAMPS)/change_route: $(STAMPS)/change_check FORCE
+	@key=$$( { cat $(STAMPS)/change_check eco/route_merge.tcl eco/route_nets.tcl eco/wires.tcl; $(call section,DESIGN ROUTING DETAILROUTE); echo '$(TOOLS) $(ROUTE_CORES) $(DONT_USE)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$key" = "$$(cat $@ 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/5_3_fillcell.odb ]; then \
+		echo "change_route: inputs unchanged"; \
+	else \
+		rm -f $@ $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/eco_reroute_*.txt $(ECO_RESULTS)/eco_wires_again_*.txt; \
+		for round in 1 2 3; do \
+			ECO_ROUND=$$round $(CHANGE_ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge_$$round || exit 1; \
+			[ ! -f $(ECO_RESULTS)/5_3_fillcell.odb ] || break; \
+			ECO_ROUND=$$round $(CHANGE_ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route_again_$$round || exit 1; \
+		done; \
+		[ -f $(ECO_RESULTS)/5_3_fillcell.odb ] && echo $$key > $@; \
+	fi
 $(eval $(call stage,change_func,$(STAMPS)/change_route,$(ECO_FUNC_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func,5_4_eco_swaps.txt,$(ROUTE_CORES),eco))
 $(eval $(call stage,change_shift,$(STAMPS)/change_func,$(ECO_SHIFT_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift,5_5_eco_swaps.txt,$(ROUTE_CORES),eco))
 $(eval $(call stage,change_apply,$(STAMPS)/change_shift,$(ECO_APPLY_INPUTS),DESIGN,run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply,5_route.odb,$(NUM_CORES),eco))

@@ -516,7 +516,16 @@ foreach entry $readers {
 foreach entry $registers {
   puts $out [list [[instance [lindex $entry 0]] getName] D]
 }
-foreach iterm [lsort -unique $scan_inputs] {
-  puts $out [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+# The scan inputs go in the order in which the chains took them, each once. They were sorted as the
+# database's object handles until run r3, whose text follows the memory addresses of the session: the order
+# then differed from run e4's, the functional-hold session numbered and placed its hold cells in that order,
+# and the router had a different layout to route.
+set written {}
+foreach iterm $scan_inputs {
+  set line [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  if {![dict exists $written $line]} {
+    dict set written $line 1
+    puts $out $line
+  }
 }
 close $out

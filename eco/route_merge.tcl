@@ -5,22 +5,35 @@ read_db $results/5_2_eco_placed.odb
 set block [ord::get_db_block]
 
 # WIRES
-# Each net that the router wrote gets those wires in place of its own.
-set in [open $results/eco_wires.txt]
-set count 0
-set box ""
+# Each net that the router wrote gets those wires in place of its own: first the cut-down copy's routing
+# (eco_wires.txt), then each later round's (eco_wires_again_N.txt), a later round replacing an earlier one.
+set round $::env(ECO_ROUND)
+set wire_files [list $results/eco_wires.txt]
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  lappend wire_files $results/eco_wires_again_$earlier.txt
+}
 set rerouted_nets {}
-while {[gets $in line] >= 0} {
-  lassign $line name routing
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_wires.txt: no net $name"
+foreach file $wire_files {
+  set in [open $file]
+  set count 0
+  while {[gets $in line] >= 0} {
+    lassign $line name routing
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "[file tail $file]: no net $name"
+    }
+    build_wire $block $net $routing
+    dict set rerouted_nets $name $routing
+    if {[$net getWire] eq "NULL"} {
+      error "ECO: the router left $name without wires"
+    }
+    incr count
   }
-  build_wire $block $net $routing
-  dict set rerouted_nets $name 1
-  if {[$net getWire] eq "NULL"} {
-    error "ECO: the router left $name without wires"
-  }
+  close $in
+  puts "ECO: wires of $count nets put in from [file tail $file]"
+}
+set box ""
+foreach routing [dict values $rerouted_nets] {
   lassign [routing_box $routing] x1 y1 x2 y2
   if {$box eq ""} {
     set box [list $x1 $y1 $x2 $y2]
@@ -28,10 +41,8 @@ while {[gets $in line] >= 0} {
     set box [list [expr {min([lindex $box 0], $x1)}] [expr {min([lindex $box 1], $y1)}] \
       [expr {max([lindex $box 2], $x2)}] [expr {max([lindex $box 3], $y2)}]]
   }
-  incr count
 }
-close $in
-puts "ECO: wires of $count nets put in"
+puts "ECO: [dict size $rerouted_nets] nets rerouted"
 
 # UNROUTED NETS
 set open_nets {}
@@ -47,6 +58,9 @@ if {[llength $open_nets]} {
   error "ECO: [llength $open_nets] nets have no wires: [lrange $open_nets 0 20]"
 }
 
+# The layout with the new wires and without fill, from which a further round routes nets again.
+write_db $results/5_3_eco_wired.odb
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -59,65 +73,38 @@ foreach inst [$block getInsts] {
 puts "ECO: $fill_after fill cells"
 
 # CHECK
-# The router's rule check runs in the full layout over the box that the new wires reach. It reads a few
-# hundred markers there in the frozen layout too (eco/start_check.tcl), whose router ended with none and
-# which sign-off passes, so a marker on a rerouted net fails only when the frozen layout shows no marker of
-# its kind on its layer in the same box.
+# The router's rule check runs in the full layout over the box that the rerouted wires reach, widened by
+# 1 um, with its tile-edge markers left out (rule_check in eco/wires.tcl). The frozen layout reads no
+# marker there (eco/start_check.tcl), so every marker that counts is the ECO's. Each net in such a marker,
+# rerouted or held, is routed again in the next round (eco/route_nets.tcl on 5_3_eco_wired.odb), up to
+# three rounds; a marker with no net in it, or one left after the third round, stops the stage.
 set micron [$block getDbUnitsPerMicron]
 lassign $box x1 y1 x2 y2
-set x1 [expr {$x1 - $micron}]
-set y1 [expr {$y1 - $micron}]
-set x2 [expr {$x2 + $micron}]
-set y2 [expr {$y2 + $micron}]
-drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $::env(REPORTS_DIR)/eco_merge_drc.rpt
-
-proc markers {file} {
-  set report [open $file]
-  set text [read $report]
-  close $report
-  set result {}
-  foreach {entry kind sources left bottom right top layer} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    lappend result [list [string trim $kind] $layer $sources $left $bottom $right $top]
+set box [list [expr {$x1 - $micron}] [expr {$y1 - $micron}] [expr {$x2 + $micron}] [expr {$y2 + $micron}]]
+set markers [rule_check $block $box $::env(REPORTS_DIR)/eco_merge_drc_$round]
+set again {}
+foreach marker $markers {
+  set names [marker_nets $marker]
+  if {![llength $names]} {
+    error "ECO: a marker with no net in it: $marker"
   }
-  if {[regexp -all {violation type} $text] != [llength $result]} {
-    error "$file: unread marker lines"
-  }
-  return $result
-}
-
-set start_kinds {}
-set start_count 0
-foreach marker [markers $results/eco_start_drc.rpt] {
-  lassign $marker kind layer sources left bottom right top
-  if {$right * $micron >= $x1 && $left * $micron <= $x2 && $top * $micron >= $y1 && $bottom * $micron <= $y2} {
-    dict incr start_kinds "$kind on $layer"
-    incr start_count
+  foreach name $names {
+    dict set again $name 1
   }
 }
-set new_markers {}
-set held_count 0
-set merged [markers $::env(REPORTS_DIR)/eco_merge_drc.rpt]
-foreach marker $merged {
-  lassign $marker kind layer sources
-  set rerouted 0
-  foreach source [regexp -all -inline {net:\S+} $sources] {
-    if {[dict exists $rerouted_nets [string range $source 4 end]]} {
-      set rerouted 1
-    }
-  }
-  if {!$rerouted} {
-    incr held_count
-  } elseif {[dict exists $start_kinds "$kind on $layer"]} {
-    puts "ECO: marker on a rerouted net, a kind that the frozen layout shows here too: $kind on $layer, $sources"
-  } else {
-    lappend new_markers "$kind on $layer, $sources"
-  }
+set out [open $results/eco_reroute_$round.txt w]
+foreach name [dict keys $again] {
+  puts $out $name
 }
-puts "ECO: between ([expr {$x1 / double($micron)}], [expr {$y1 / double($micron)}]) and ([expr {$x2 / double($micron)}], [expr {$y2 / double($micron)}]) um the frozen layout shows $start_count markers and the ECO [llength $merged], [expr {[llength $merged] - $held_count}] of them on rerouted nets"
-if {[llength $new_markers]} {
-  error "ECO: [llength $new_markers] markers of a kind the frozen layout does not show here: [join $new_markers {; }]"
+close $out
+if {[llength $markers]} {
+  if {$round >= 3} {
+    error "ECO: [llength $markers] markers left after round $round"
+  }
+  puts "ECO: round $round, [llength $markers] markers: [dict size $again] nets to route again: [dict keys $again]"
+  exit
 }
+puts "ECO: round $round, no marker"
 
 write_db $results/5_3_fillcell.odb
 

@@ -1,12 +1,26 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/eco/wires.tcl
 set results $::env(RESULTS_DIR)
-read_db $results/5_2_eco_placed.odb
+
+# ROUND
+# Round 0 routes the changed nets on the database of the hold session. A later round N routes again the nets
+# of the markers that eco/route_merge.tcl found in the full layout (eco_reroute_N.txt), on the full layout
+# that it wrote with the new wires (5_3_eco_wired.odb), and writes eco_wires_again_N.txt.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+if {$round == 0} {
+  read_db $results/5_2_eco_placed.odb
+  set nets_path $results/eco_nets.txt
+  set suffix ""
+} else {
+  read_db $results/5_3_eco_wired.odb
+  set nets_path $results/eco_reroute_$round.txt
+  set suffix _again_$round
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # NETS TO ROUTE
-set nets_file [open $results/eco_nets.txt]
+set nets_file [open $nets_path]
 set routed_nets {}
 foreach name [split [string trim [read $nets_file]] "\n"] {
   set net [$block findNet $name]
@@ -14,8 +28,17 @@ foreach name [split [string trim [read $nets_file]] "\n"] {
     error "no net $name"
   }
   dict set routed_nets $name $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength [$net getGuides]]} {
+    error "ECO: net $name has no guides to route it by"
+  }
 }
 close $nets_file
+if {![dict size $routed_nets]} {
+  error "ECO: no nets to route in $nets_path"
+}
 
 # REGION
 # The detailed router sweeps the whole block in its first passes, however few nets it routes, and took about
@@ -109,8 +132,8 @@ puts "ECO: kept [dict size $held_nets] routed nets and [llength [$block getInsts
 # HELD WIRES
 # The router takes a net whose first path is FIXED as fixed and never rips it up, so the held nets get their
 # wires again as FIXED and only the nets to route move.
-write_def $results/eco_route_before.def
-set before [def_routing $results/eco_route_before.def]
+write_def $results/eco_route_before$suffix.def
+set before [def_routing $results/eco_route_before$suffix.def]
 foreach name [dict keys $before] {
   set net [$block findNet $name]
   if {![dict exists $held_nets [$net getName]]} {
@@ -126,8 +149,9 @@ foreach name [dict keys $before] {
 # ROUTE
 # The router passes spacing to FIXED wires that sign-off does not: run e4's first attempt left a corner
 # spacing miss on M4 between a new wire and a held one. After each routing the held wires are made ROUTED
-# again and the router's rule check runs over the region. A held net in a marker with a routed net is then
-# routed too, from the guides that it kept, and the router runs again, up to three times.
+# again and the router's rule check runs over the region, its tile-edge markers left out (rule_check in
+# eco/wires.tcl). Every net in a marker with a routed net, held or routed, then loses its wires and is
+# routed again from its guides, up to three times.
 set route_arguments {}
 append_env_var route_arguments dbProcessNode -db_process_node 1
 append_env_var route_arguments OR_SEED -or_seed 1
@@ -153,46 +177,43 @@ proc held_type {block held_nets before type} {
   }
 }
 
-for {set round 1} {1} {incr round} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_arguments
+for {set pass 1} {1} {incr pass} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc$suffix.rpt -verbose 1 {*}$route_arguments
   held_type $block $held_nets $before ROUTED
-  drt::check_drc -box $region_box -output_file $::env(REPORTS_DIR)/eco_route_check_$round.rpt
-  set report [open $::env(REPORTS_DIR)/eco_route_check_$round.rpt]
-  set text [read $report]
-  close $report
-  set pairs {}
-  foreach {entry sources} [regexp -all -inline {violation type: [^\n]*\n\s*srcs:([^\n]*)} $text] {
-    set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
-    set routed [llength [lmap name $names { expr {[dict exists $routed_nets $name] ? 1 : [continue]} }]]
-    foreach name $names {
-      if {$routed && [dict exists $held_nets $name]} {
-        dict set pairs $name 1
+  set again {}
+  foreach marker [rule_check $block $region_box $::env(REPORTS_DIR)/eco_route_check${suffix}_$pass] {
+    set names [marker_nets $marker]
+    if {[llength [lmap name $names { expr {[dict exists $routed_nets $name] ? 1 : [continue]} }]]} {
+      foreach name $names {
+        dict set again $name 1
       }
     }
   }
-  puts "ECO: routing round $round, [regexp -all {violation type} $text] markers in the region, [dict size $pairs] held nets in a marker with a routed net: [dict keys $pairs]"
-  if {![dict size $pairs]} {
+  puts "ECO: routing pass $pass, [dict size $again] nets in a marker with a routed net: [dict keys $again]"
+  if {![dict size $again]} {
     break
   }
-  if {$round == 3} {
-    error "ECO: held nets still in markers with routed nets after three rounds: [dict keys $pairs]"
+  if {$pass == 3} {
+    error "ECO: markers with routed nets left after three passes: [dict keys $again]"
   }
-  foreach name [dict keys $pairs] {
+  foreach name [dict keys $again] {
     set net [$block findNet $name]
     dict unset held_nets $name
     dict set routed_nets $name $net
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     if {![llength [$net getGuides]]} {
-      error "ECO: held net $name has no guides to route it by"
+      error "ECO: net $name has no guides to route it by"
     }
   }
   held_type $block $held_nets $before FIXED
 }
 
 # WIRES
-write_def $results/eco_route_after.def
-set after [def_routing $results/eco_route_after.def]
-set out [open $results/eco_wires.txt w]
+write_def $results/eco_route_after$suffix.def
+set after [def_routing $results/eco_route_after$suffix.def]
+set out [open $results/eco_wires$suffix.txt w]
 set written 0
 foreach name [dict keys $after] {
   set net [$block findNet $name]
@@ -212,9 +233,9 @@ if {$written != [dict size $routed_nets]} {
 }
 puts "ECO: [dict size $routed_nets] nets routed"
 
-set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set report [open $::env(REPORTS_DIR)/eco_route_drc$suffix.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
 if {$markers} {
-  error "ECO: $markers routing markers left, see eco_route_drc.rpt"
+  error "ECO: $markers routing markers left, see eco_route_drc$suffix.rpt"
 }

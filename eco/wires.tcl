@@ -258,3 +258,114 @@ proc nets_near_cells {block cells distance layers} {
   }
   return $found
 }
+
+# THE ROUTER'S RULE CHECK, WITHOUT ITS TILE-EDGE MARKERS
+# drt::check_drc checks the layout in tiles of 7 x 7 gcells and reports false markers at the tiles' edges,
+# which sign-off leaves out. All 363 markers that it read in the frozen layout over the box of run r3's new
+# wires, a layout that sign-off passes, lay within 42 nm of a tile edge; the one marker that sign-off failed
+# in r3 lay 426 nm from the nearest. The check therefore runs twice, the second time with the gcell grid
+# moved by half a tile (about 2 um), and a marker counts where a run reports it more than 0.1 um from that
+# run's own tile edges. A marker near an edge of one tiling lies about 2 um from the edges of the other, so a
+# real marker is counted by at least one of the two runs. The grid is put back afterwards and compared.
+
+proc tile_edge_distance {lo hi origin tile} {
+  set k [expr {round((($lo + $hi) / 2.0 - $origin) / $tile)}]
+  set best ""
+  foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+    set edge [expr {$origin + $j * $tile}]
+    if {$lo <= $edge && $edge <= $hi} {
+      return 0
+    }
+    set d [expr {min(abs($lo - $edge), abs($hi - $edge))}]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+
+# Markers of a check_drc report as {kind layer sources x1 y1 x2 y2}, the box in database units. A marker
+# line that the pattern does not read stops the run.
+proc read_markers {file micron} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set result {}
+  foreach {entry kind sources left bottom right top layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    lappend result [list [string trim $kind] $layer [string trim $sources] \
+      [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
+      [expr {round($right * $micron)}] [expr {round($top * $micron)}]]
+  }
+  if {[regexp -all {violation type} $text] != [llength $result]} {
+    error "$file: unread marker lines"
+  }
+  return $result
+}
+
+# The net names of a marker's sources.
+proc marker_nets {marker} {
+  return [lmap source [regexp -all -inline {net:\S+} [lindex $marker 2]] { string range $source 4 end }]
+}
+
+# Runs the check over box (database units) in both tilings, writes each run's report as STEM_0.rpt and
+# STEM_1.rpt, and returns the markers that count.
+proc rule_check {block box stem} {
+  set micron [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    if {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]] != $step_x} {
+      error "rule_check: the gcell grid is not uniform in x"
+    }
+  }
+  for {set i 1} {$i < [llength $ys]} {incr i} {
+    if {[lindex $ys $i] - [lindex $ys [expr {$i - 1}]] != $step_y} {
+      error "rule_check: the gcell grid is not uniform in y"
+    }
+  }
+  set tile_x [expr {7 * $step_x}]
+  set tile_y [expr {7 * $step_y}]
+  set die [$block getDieArea]
+  lassign $box bx1 by1 bx2 by2
+  if {$bx1 < [lindex $xs 0] + $tile_x || $by1 < [lindex $ys 0] + $tile_y} {
+    error "rule_check: the box starts within a tile of the grid's origin, which the moved grid does not cover"
+  }
+  set origins [list [list [lindex $xs 0] [lindex $ys 0]] \
+    [list [expr {[lindex $xs 0] + $tile_x / 2}] [expr {[lindex $ys 0] + $tile_y / 2}]]]
+  set counted {}
+  set left_out 0
+  foreach pass {0 1} {
+    lassign [lindex $origins $pass] origin_x origin_y
+    if {$pass} {
+      $grid resetGrid
+      $grid addGridPatternX $origin_x [expr {([$die xMax] - $origin_x) / $step_x + 1}] $step_x
+      $grid addGridPatternY $origin_y [expr {([$die yMax] - $origin_y) / $step_y + 1}] $step_y
+    }
+    drt::check_drc -box $box -output_file ${stem}_$pass.rpt
+    foreach marker [read_markers ${stem}_$pass.rpt $micron] {
+      lassign $marker kind layer sources x1 y1 x2 y2
+      set distance [expr {min([tile_edge_distance $x1 $x2 $origin_x $tile_x], [tile_edge_distance $y1 $y2 $origin_y $tile_y])}]
+      if {$distance <= $micron / 10} {
+        incr left_out
+      } else {
+        dict set counted $marker 1
+      }
+    }
+  }
+  $grid resetGrid
+  $grid addGridPatternX [lindex $xs 0] [llength $xs] $step_x
+  $grid addGridPatternY [lindex $ys 0] [llength $ys] $step_y
+  if {[$grid getGridX] ne $xs || [$grid getGridY] ne $ys} {
+    error "rule_check: the gcell grid was not put back"
+  }
+  puts "ECO: rule check over [lmap v $box { format %.3f [expr {$v / double($micron)}] }] um: [dict size $counted] markers count, $left_out left out at tile edges"
+  foreach marker [dict keys $counted] {
+    lassign $marker kind layer sources x1 y1 x2 y2
+    puts "ECO:   $kind on $layer, $sources at ([expr {$x1 / double($micron)}], [expr {$y1 / double($micron)}]) um"
+  }
+  return [dict keys $counted]
+}
