@@ -70,23 +70,50 @@ The ECO stages check their own steps, and make stops when one fails.
      - that ``eco/status_palette_size.patch`` applies to the tree with no fuzz
      - a tree in which one context line of ``rtl/plt_output.sv`` was changed ("1 out of 2 hunks FAILED",
        make exit 2, no key written)
+   * - ``eco/palette_size.tcl``
+     - writes the new data and scan inputs (``eco_endpoints.txt``) in the order in which the chains took
+       them, so that the functional-hold session numbers and places its hold cells the same way in every
+       run
+     - runs e4 and r3, with the script of 759e138, which sorted the scan inputs as the database's object
+       handles: the same plan and the same shift database (equal checksums) gave two orders of the same
+       40 lines, and from there different hold cells, a different cut-down copy and different wires
+   * - ``rule_check`` in ``eco/wires.tcl``
+     - the router's rule check (``drt::check_drc``) over a box, run twice, the second time with the gcell
+       grid moved by half of the check's 7 x 7 gcell tile; a marker counts where a run reports it more
+       than 0.1 um from that run's own tile edges. A marker line that the pattern cannot read stops the
+       run, and so does a grid that is not put back as it was
+     - r3's merged layout (the layout that sign-off failed): the two runs report 362 and 125 markers, of
+       which 485 lie within 0.1 um of their run's tile edges. The other two are one marker, which counts:
+       the M2 corner spacing between ``_052577_`` and
+       ``_052580_`` at (86.72, 159.16) um, which both runs report, 0.43 um and 0.93 um from their tile
+       edges. All 363 markers of the frozen layout in that box lie within 42 nm of a tile edge
+   * - ``eco/start_check.tcl``
+     - that the rule check reads no marker in the frozen layout, which sign-off passes, over the box of
+       the new wires widened by 3 um; otherwise the check does not agree with sign-off and the stage stops
+     - not seen to fail on a layout: its only input is the frozen layout. The rule check that it runs
+       failed on r3's merged layout as above
    * - ``eco/route_nets.tcl``
      - that every net to route is routed with no router marker left on the cut-down copy, that the router
-       left every held net as it was, and that after three routing rounds no held net is still in a rule
-       check marker with a new wire
+       left every held net as it was, and that after three routing passes no marker with a routed net
+       counts in the region; every net of such a marker, held or routed, loses its wires and is routed
+       again in the next pass
      - on a small block, the router stopped after its first pass (``DETAILED_ROUTE_END_ITERATION=0``):
        "10 routing markers left". A first version kept the held nets as ROUTED, and the router ripped them
-       up without guides and reached 83 markers by its 60th pass. The second round was tried on a small
+       up without guides and reached 83 markers by its 60th pass. The second pass was tried on a small
        block with a copy of the script that took every held net in a marker: three held nets were routed
        again and the region's check then read no marker
-   * - ``eco/route_merge.tcl``
-     - that every net with pins has wires, and that the router's rule check in the full layout finds no
-       marker on a rerouted net of a kind and layer that the same check of the frozen layout
-       (``eco/start_check.tcl``) does not show in the same box. That check reads 363 markers in the frozen
-       layout over the box of run e4's change (end-of-line keep-out, spacing, corner spacing and minimum
-       width on M2 to M5), a layout whose router ended with none and which sign-off passes
-     - on a small block, the wires of one new net moved by one M2 track ("3 markers of a kind the frozen
-       layout does not show here: Short on M2 ... Min Area on M2")
+   * - ``eco/route_merge.tcl`` (in rounds, ``make change``'s ``change_route``)
+     - that every net with pins has wires, and that the rule check in the full layout, over the box of the
+       rerouted wires widened by 1 um, counts no marker. Each net of a marker that counts, rerouted or
+       held, is routed again by ``eco/route_nets.tcl`` on the merged layout, and the merge runs again, up
+       to three rounds; a marker with no net, or one left in round 3, stops the stage. Until 882eb42 a
+       marker on a rerouted net passed when the frozen layout showed one of its kind and layer in the box,
+       and that let r3's corner spacing through
+     - r3's routed wires, put through the merge rounds of 882eb42 in a scratch build: round 1 counted the
+       M2 corner spacing (1 marker counts, 485 left out at tile edges) and wrote ``_052577_`` and
+       ``_052580_`` to route again; ``eco/route_nets.tcl`` routed the two on a cut-down copy of 70 squares
+       in under 2 minutes, and round 2 counted no marker. The stage itself stops only when a
+       marker still counts in round 3, which no layout has shown yet
 
 The patched bench was also run against the frozen RTL (a scratch copy of the project whose patched copy
 held release 1.0.1's ``rtl/``). Five runs fail, the first in ``apb`` with "read of 0x018 gave 00000005

@@ -267,6 +267,9 @@ proc nets_near_cells {block cells distance layers} {
 # moved by half a tile (about 2 um), and a marker counts where a run reports it more than 0.1 um from that
 # run's own tile edges. A marker near an edge of one tiling lies about 2 um from the edges of the other, so a
 # real marker is counted by at least one of the two runs. The grid is put back afterwards and compared.
+# Each run checks the box in pieces of at most 12 x 12 tiles: the check keeps every tile's worker until the
+# whole box is done, and over run e5's box of about 140 x 80 um in one piece it took 33 GB and was killed
+# beside another routing session, while a 40 x 40 um piece took 8.6 GB in 25 s.
 
 proc tile_edge_distance {lo hi origin tile} {
   set k [expr {round((($lo + $hi) / 2.0 - $origin) / $tile)}]
@@ -308,8 +311,8 @@ proc marker_nets {marker} {
   return [lmap source [regexp -all -inline {net:\S+} [lindex $marker 2]] { string range $source 4 end }]
 }
 
-# Runs the check over box (database units) in both tilings, writes each run's report as STEM_0.rpt and
-# STEM_1.rpt, and returns the markers that count.
+# Runs the check over box (database units) in both tilings, writes each piece's report as
+# STEM_RUN_PIECE.rpt, and returns the markers that count.
 proc rule_check {block box stem} {
   set micron [$block getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
@@ -345,8 +348,19 @@ proc rule_check {block box stem} {
       $grid addGridPatternX $origin_x [expr {([$die xMax] - $origin_x) / $step_x + 1}] $step_x
       $grid addGridPatternY $origin_y [expr {([$die yMax] - $origin_y) / $step_y + 1}] $step_y
     }
-    drt::check_drc -box $box -output_file ${stem}_$pass.rpt
-    foreach marker [read_markers ${stem}_$pass.rpt $micron] {
+    set seen {}
+    set piece 0
+    for {set px $bx1} {$px < $bx2} {incr px [expr {12 * $tile_x}]} {
+      for {set py $by1} {$py < $by2} {incr py [expr {12 * $tile_y}]} {
+        set piece_box [list $px $py [expr {min($bx2, $px + 12 * $tile_x)}] [expr {min($by2, $py + 12 * $tile_y)}]]
+        incr piece
+        drt::check_drc -box $piece_box -output_file ${stem}_${pass}_$piece.rpt
+        foreach marker [read_markers ${stem}_${pass}_$piece.rpt $micron] {
+          dict set seen $marker 1
+        }
+      }
+    }
+    foreach marker [dict keys $seen] {
       lassign $marker kind layer sources x1 y1 x2 y2
       set distance [expr {min([tile_edge_distance $x1 $x2 $origin_x $tile_x], [tile_edge_distance $y1 $y2 $origin_y $tile_y])}]
       if {$distance <= $micron / 10} {

@@ -149,6 +149,16 @@ area without macros.
      - 1 sign-off routing marker (corner spacing, M2)
      - -
      - `r3.rst <r3.rst>`_
+   * - e5, e5b
+     - 882eb42
+     - ECO through the cut-down router (e5b a second run from the same base)
+     - -
+     - -
+     - -
+     - -
+     - 800, 43, 34, 2, 2, 0 router markers in both; equal wires
+     - -
+     - `e5.rst <e5.rst>`_, cause of r3's different layout
 
 Releases
 --------

@@ -29,7 +29,9 @@ Cause and next step
 -------------------
 
 - The router on the cut-down copy is not repeatable at a fixed thread count, unlike the full route of runs
-  r1 and r2, so one commit can give a clean and a failing layout.
+  r1 and r2, so one commit can give a clean and a failing layout. (Found later, in runs e5 and e5b: the
+  router was given a different layout, since ``eco/palette_size.tcl`` sorted the scan inputs by object
+  handle; from the same input it repeats. See ``e5.rst``.)
 - The merge check's rule (a marker on a rerouted net passes when the frozen layout shows its kind in the
   box) is too loose for corner spacing between new wires.
 - The next attempt routes every net of a full-layout marker on a rerouted net again, as the held nets in

@@ -25,6 +25,15 @@ read_sdc $source_file
 # PORT SUMMARY
 set summary [open $views/work/port_summary_$mode.txt w]
 puts $summary "# $mode mode, [file tail $::env(FINAL_ODB)], worst slack in ps, constraints/$mode.sdc"
+# The budgets refer to the register nearest the mean clock arrival at SS and FF together, as the hand-off
+# constraints below do. Sign-off times each corner alone and takes the register nearest that corner's mean,
+# so its port slack differs by the two registers' difference in arrival: in run e4 cost_ready read +17.8 ps
+# here against sign-off's +15.2 ps, since u_predictor.matched[27] arrives 2.6 ps before the register that
+# sign-off took at SS, u_run.beat_queue[1][17].
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts $summary "# $clock budgets refer to $pin, chosen at SS and FF together"
+}
 puts $summary [format "%-6s %-6s %-8s %-4s %8s %8s" mode corner link side setup hold]
 puts $summary [join [port_summary $mode $interfaces] \n]
 close $summary

@@ -29,8 +29,11 @@ off at commit 7cd7653 (run e4): SIGNOFF PASS with 29 passed, the frozen pins, ou
 The release check of 1.1 (run r3), `make signoff` at commit 8c4d632 in a fresh clone whose build folder
 r2's `make final` had filled from empty, found the frozen stages unchanged and signed the frozen design off
 again, but the ECO it built again failed sign-off on one routing marker: a corner spacing on M2 between two
-rerouted nets. The router on the cut-down copy did not repeat e4's routing, and the miss stands in
-`signoff/pending`. Release 1.1 is therefore not signed off, and no commit is named release 1.1. The table gives each target against run e4's figures.
+rerouted nets. The cause was an order taken from the database's object handles, which differ from session
+to session: the hold session then numbered and placed its hold cells differently, and the router had a
+different layout to route. The merge check also let that marker pass. Both are corrected (runs e5 and
+e5b), and the release check is repeated at one commit from an empty build folder (run r4). Until it
+passes, release 1.1 is not signed off and no commit is named release 1.1. The table gives each target against run e4's figures.
 
 | Target | Specification | Measured (run e4, the 1.1 ECO, commit 7cd7653) | Source |
 |---|---|---|---|
@@ -115,9 +118,13 @@ every frozen cell locked and adds hold cells to new scan links for shift (`eco/p
 and scan inputs (`eco/func_hold.tcl`). The detailed router sweeps the whole block in its first passes
 however few nets it routes, so `change_wires` routes the changed nets on a copy cut down to the region of
 the change, with the wires there held fixed (`eco/route_nets.tcl`). `change_check` runs the router's rule
-check on the frozen layout over the same region (`eco/start_check.tcl`), and `change_route` builds the new
-wires in the full layout and checks them against it (`eco/route_merge.tcl`). The flavour-swap and finishing
-stages then run as in the full flow. A patch that no longer applies stops make.
+check on the frozen layout over the same region and requires it to read no marker (`eco/start_check.tcl`):
+the check runs in two tilings and leaves out the false markers at its tiles' edges, as sign-off does.
+`change_route` builds the new wires in the full layout and checks them there (`eco/route_merge.tcl`); every
+net of a marker that counts is routed again on a cut-down copy of the merged layout, up to three rounds,
+and a marker left after the third stops make. The flavour-swap and finishing stages then run as in the full
+flow. Each step writes its lists in an order that the database's names fix, so two runs from the same
+frozen database give the same wires. A patch that no longer applies stops make.
 
 `make signoff` signs off the frozen design (`signoff/ellsworth_plt.toml`) beside the ECO's build, on 3
 cores (`FROZEN_SIGNOFF_CORES`), then the ECO (`signoff/ellsworth_plt_eco.toml`), whose `[frozen]` table
