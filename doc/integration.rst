@@ -502,8 +502,14 @@ that differ from release 1.0.1's:
      - 52.51 mW, 1.45% and 1.21%
 
 The ports.tcl figure for ``cost_ready`` and sign-off's differ by 2.6 ps in 1.1, against 0.3 ps in 1.0.1.
-The two take the SPEF of the views and sign-off's own extraction respectively, and why the gap grew after
-the ECO was not looked into. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
+The cause is the reference register of the ``clk`` budgets, not the parasitics. ``flow/views/ports.tcl``
+loads SS and FF together and takes the register nearest the mean clock arrival at both, as the hand-off
+SDC does: ``u_predictor.matched[27]`` in e4's database. Sign-off times SS alone and takes
+``u_run.beat_queue[1][17]``, which arrives 2.6 ps later at SS (447.9 against 445.4 ps), so the input's
+budget starts 2.6 ps later. A probe session on e4's database and SPEF with SS alone took the same
+register as sign-off and read +15.24 ps, equal to sign-off, and with SS and FF together it read +17.80 ps.
+On the frozen database the two choices were ``u_ingest.pin_beat[12]`` (+18.19 ps) and
+``u_predictor.pick_entry[27]`` (+17.86 ps). The port summary now names its reference registers. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
 1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. The views
 of 1.1 come from a database signed off in the working checkout (run e4). 1.1 is not released: its release
 check (run r3) built the ECO again and failed sign-off on one corner-spacing marker, since the ECO's router
