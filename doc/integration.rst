@@ -9,7 +9,7 @@ The figures below are from release 1.0.1 (commit f3d88d1): the final database of
 release 1.0's layout (run p4) from its own commit, and the sign-off run and views of r1
 (``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 adds the palette size to ``STATUS`` as an ECO on
 this layout (run e4). Its outline, pins and placement of the frozen cells are those of 1.0.1, and the
-figures that it changes are listed under Release 1.1 at the end of this note.
+figures that it changes are listed under Release 1.1 near the end of this note.
 
 Outline
 -------
@@ -510,14 +510,17 @@ budget starts 2.6 ps later. A probe session on e4's database and SPEF with SS al
 register as sign-off and read +15.24 ps, equal to sign-off, and with SS and FF together it read +17.80 ps.
 On the frozen database the two choices were ``u_ingest.pin_beat[12]`` (+18.19 ps) and
 ``u_predictor.pick_entry[27]`` (+17.86 ps). The port summary now names its reference registers. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
-1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. The views
-of 1.1 come from a database signed off in the working checkout (run e4). 1.1 is not released: its release
-check (run r3) built the ECO again and failed sign-off on one corner-spacing marker, since the ECO's router
-does not repeat its routing run to run.
+1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. Release 1.1
+is commit e2406a9, signed off by its release check (run r4, ``runs/r4.rst``): ``make signoff`` from an empty
+build folder rebuilt the frozen design and the ECO, gave SIGNOFF PASS for both, and wrote and loaded every
+view on the ECO's final database. r4's ECO sign-off gave the same worst setup (+15.236 ps) and hold
+(+7.092 ps), cell counts and power as e4's, and its port summary the same ``cost_ready`` figure (17.8 ps);
+the other figures in the table above are e4's and were not read again from r4's views.
 
 Sign-off status
 ---------------
 
 Release 1.0.1 is signed off: the sign-off run of run r1 passed every check in both modes at SS, TT and FF
 with nothing pending, and the project's own checks and the views passed. The figures of that run equal
-those in ``runs/signoff.csv``.
+those in ``runs/signoff.csv``. Release 1.1 is signed off by run r4: the frozen design and the ECO each gave
+SIGNOFF PASS with nothing pending, and the own checks and views passed on the ECO's database.

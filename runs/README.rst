@@ -160,6 +160,17 @@ area without macros.
      - -
      - `e5.rst <e5.rst>`_, cause of r3's different layout
 
+   * - r4
+     - e2406a9
+     - release check of 1.1 from an empty build folder: frozen design SIGNOFF PASS, ECO SIGNOFF PASS
+     - +15.2 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 12,547 (sign-off)
+     - `r4.rst <r4.rst>`_
+
 Releases
 --------
 
@@ -181,13 +192,12 @@ Each release is named by its commit.
      - release 1.0's, rebuilt from commit 6ac3841 by ``make start`` (run r1)
      - SIGNOFF PASS in run r1, with the corrected hand-off views
    * - 1.1
-     - not yet released
-     - the STATUS palette-size ECO (run e4) on the frozen design rebuilt from the tree (run r2)
-     - SIGNOFF PASS for the frozen design (r2) and for the ECO (e4) in the working checkout; the release
-       check (run r3, ``make signoff`` in the clone of r2 at 8c4d632) passed the frozen design and failed
-       the ECO on one corner-spacing marker
+     - e2406a9
+     - the frozen design rebuilt from the tree and the STATUS palette-size ECO on it, both from an empty
+       build folder by ``make signoff`` (run r4)
+     - SIGNOFF PASS for the frozen design and for the ECO in run r4
 
-The layout picture in ``runs/layout.png`` is run e4's final database (release 1.1's ECO), with the power
+The layout picture in ``runs/layout.png`` is run r4's ECO final database (release 1.1), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
 the picture looks as p4's did. Runs r1 and r2 rebuilt p4's layout: the same cell count, wire length and
 sign-off figures. The

@@ -17,25 +17,9 @@ start` rebuilt the layout in 4 h 16 min, and `make signoff` at commit f3d88d1 th
 SIGNOFF PASS, with the project's own scripts and views passing (run r1). Runs are described in
 [runs/README.rst](runs/README.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-Release 1.1 adds the palette size K of the last record to `STATUS` (bits 22:17) as an ECO on the frozen
-design, and is not released yet. The tree holds the frozen design, release 1.0.1's RTL, bench, model and
-cases, and `make final` builds its layout from them. The change to those files is the patch
-`eco/status_palette_size.patch`, which make applies to a copy under the build folder, and the ECO is a
-chain of scripts on the frozen final database with its own sign-off configuration,
-`signoff/ellsworth_plt_eco.toml`. In the working checkout the frozen design, rebuilt from the tree into an
-empty build folder, signed off with figures equal to release 1.0.1's (run r2), and the ECO on it signed
-off at commit 7cd7653 (run e4): SIGNOFF PASS with 29 passed, the frozen pins, outline and placement kept,
-133 cells added, 15 removed and 479 of 75,845 nets routed again, and every own script and view passing.
-The release check of 1.1 (run r3), `make signoff` at commit 8c4d632 in a fresh clone whose build folder
-r2's `make final` had filled from empty, found the frozen stages unchanged and signed the frozen design off
-again, but the ECO it built again failed sign-off on one routing marker: a corner spacing on M2 between two
-rerouted nets. The cause was an order taken from the database's object handles, which differ from session
-to session: the hold session then numbered and placed its hold cells differently, and the router had a
-different layout to route. The merge check also let that marker pass. Both are corrected (runs e5 and
-e5b), and the release check is repeated at one commit from an empty build folder (run r4). Until it
-passes, release 1.1 is not signed off and no commit is named release 1.1. The table gives each target against run e4's figures.
+Release 1.1 is **signed off** at commit e2406a9. It adds the palette size K of the last record to `STATUS` (bits 22:17) as an ECO on the frozen design. The tree holds the frozen design, release 1.0.1's RTL, bench, model and cases, and `make final` builds its layout from them. The change to those files is the patch `eco/status_palette_size.patch`, which make applies to a copy under the build folder, and the ECO is a chain of scripts on the frozen final database with its own sign-off configuration, `signoff/ellsworth_plt_eco.toml`. The release check (run r4) was `make signoff` in a fresh clone at e2406a9 with an empty build folder, in one run of 2 h 41 min: the frozen design gave SIGNOFF PASS (29 passed) and the ECO SIGNOFF PASS (30 passed), with the frozen pins, outline and placement kept, 133 cells added, 15 removed, none moved and 477 of 75,845 nets routed again, and every own script and view passing. The ECO routes the same wires from run to run (runs e5, e5b and r4 gave the same router markers; e5 and e5b equal wire files), and its merge check fails on any rule marker that is not at a check tile's edge. The table gives each target against run r4's ECO sign-off: its worst setup and hold, power, cell counts, CU interval, ECO goals and own scripts were read from r4; the per-corner slack, slews and clock arrival are run e4's (the same ECO, whose worst setup and hold r4 equals) and were not read again from r4's report.
 
-| Target | Specification | Measured (run e4, the 1.1 ECO, commit 7cd7653) | Source |
+| Target | Specification | Measured (run r4, release 1.1, commit e2406a9) | Source |
 |---|---|---|---|
 | Worst-case CU interval | at most 1,700 cycles | 1,674 cycles | bench `+test=workload`, sign-off goal |
 | Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +15.2 ps at SS (`cost_ready` to a clock gate) | sign-off |
@@ -55,7 +39,7 @@ passes, release 1.1 is not signed off and no commit is named release 1.1. The ta
 | Routing | no DRC marker, M1 to M7 for signals | 0 router markers, 0 deck markers beyond stock rules, nothing above M7 | sign-off |
 | IR drop | within 2% per rail | 1.45% VDD, 1.21% VSS at 52.5 mW | sign-off |
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
-| ECO | frozen pins, pin order, outline and placement; no cell moved; at most 166 cells added and 758 nets rerouted | all kept, 0 moved, 133 added, 15 removed, 479 rerouted | sign-off (`frozen`, goals) |
+| ECO | frozen pins, pin order, outline and placement; no cell moved; at most 166 cells added and 758 nets rerouted | all kept, 0 moved, 133 added, 15 removed, 477 rerouted | sign-off (`frozen`, goals) |
 
 The RTL of release 1.0 was frozen at commit fede0ef, and the release 1.1 patch changes it only for the
 STATUS palette size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
