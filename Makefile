@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts shift_hold grt route eco final eco-source change_synth change signoff ci ci-flow clean views views-only FORCE
+.PHONY: all synth floorplan place cts shift_hold grt route eco final signoff ci ci-flow clean views views-only FORCE
 
 all: final
 
@@ -87,123 +87,26 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco_apply
 final: $(STAMPS)/final
 
-# ECO
-# Release 1.1 adds the STATUS palette size as an ECO on the frozen design's final database. The change to the
-# RTL, model, bench and cases is eco/status_palette_size.patch, applied to a copy of the tree, and a patch
-# that no longer applies stops make. The copy is synthesized in the flow variant eco. eco/cones.py compares
-# that netlist with the frozen one and plans the cells to build, eco/palette_size.tcl builds them on the
-# frozen layout and routes them, and the flavour-swap and finishing stages then run as in the full flow.
-ECO_PATCH = eco/status_palette_size.patch
-ECO_TREE = rtl tb model tests design.json
-ECO_SOURCE = $(BUILD)/eco/source
-ECO_RESULTS = $(BUILD)/results/asap7/ellsworth_plt/eco
-ECO_SIGNOFF_CONFIG := signoff/ellsworth_plt_eco.toml
-tree_files = find $(ECO_TREE) -type f ! -name '*.pyc' ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*'
-
-$(BUILD)/eco/source.key: FORCE
-	@mkdir -p $(BUILD)/eco
-	@key=$$( { cat $(ECO_PATCH) eco/source_design.py; $(tree_files) | LC_ALL=C sort | xargs sha256sum; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$key" = "$$(cat $@ 2>/dev/null)" ] && [ -d $(ECO_SOURCE) ]; then \
-		echo "eco source: inputs unchanged"; \
-	else \
-		rm -f $@ && rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
-		$(tree_files) | tar -c -T - | tar -x -C $(ECO_SOURCE) && \
-		patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) && \
-		$(PYTHON) eco/source_design.py $(ECO_SOURCE) && \
-		echo $$key > $@; \
-	fi
-
-eco-source: $(BUILD)/eco/source.key
-
-$(eval $(call stage,change_synth,$(BUILD)/eco/source.key,flow/synth.tcl flow/enable_map.v constraints/func.sdc,DESIGN SYNTHESIS,RTL_DIR=$(abspath $(ECO_SOURCE))/rtl do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,$(NUM_CORES),eco))
-
-SLOW_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
-	$(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-netlist_json = TMPDIR=/tmp yosys -q -p "$(foreach lib,$(SLOW_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top ellsworth_plt; write_json $(2)"
-export ECO_PLAN = $(abspath $(ECO_RESULTS))/eco_plan.tcl
-export ECO_START_ODB = $(abspath $(RESULTS))/6_final.odb
-
-$(STAMPS)/change_plan: $(STAMPS)/final $(STAMPS)/change_synth FORCE
-	@mkdir -p $(ECO_RESULTS)
-	@key=$$( { cat $(STAMPS)/final $(STAMPS)/change_synth eco/cones.py; echo '$(TOOLS)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$key" = "$$(cat $@ 2>/dev/null)" ] && [ -f $(ECO_PLAN) ]; then \
-		echo "change_plan: inputs unchanged"; \
-	else \
-		rm -f $@ && \
-		$(call netlist_json,$(RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/frozen.json) && \
-		$(call netlist_json,$(ECO_RESULTS)/1_2_yosys.v,$(ECO_RESULTS)/new.json) && \
-		$(PYTHON) eco/cones.py $(ECO_RESULTS)/frozen.json $(ECO_RESULTS)/new.json $(ECO_PLAN) && \
-		echo $$key > $@; \
-	fi
-
-# The detailed router sweeps the whole block in its first passes however few nets it routes, so it runs on a
-# copy cut down to the region of the change (eco/route_nets.tcl), and eco/route_merge.tcl puts the new wires
-# into the full layout and checks them there against the frozen layout's own check (eco/start_check.tcl).
-$(eval $(call stage,change_place,$(STAMPS)/change_plan,eco/palette_size.tcl flow/global_route.tcl,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/palette_size.tcl RUN_LOG_NAME_STEM=5_2_eco_place,5_2_eco_shift.odb,$(NUM_CORES),eco))
-$(eval $(call stage,change_hold,$(STAMPS)/change_place,eco/func_hold.tcl eco/wires.tcl flow/global_route.tcl constraints/func.sdc,DESIGN ROUTING,run RUN_SCRIPT=$(CURDIR)/eco/func_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_func_hold,5_2_eco_placed.odb,$(NUM_CORES),eco))
-$(eval $(call stage,change_wires,$(STAMPS)/change_hold,eco/route_nets.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route,eco_wires.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_check,$(STAMPS)/change_wires,eco/start_check.tcl eco/wires.tcl,DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/eco/start_check.tcl RUN_LOG_NAME_STEM=5_3_eco_start_check,eco_start_check.txt,$(ROUTE_CORES),eco))
-# change_route merges and checks in rounds: round N puts the wires in and checks them (eco/route_merge.tcl),
-# and when a marker counts, eco/route_nets.tcl routes its nets again on that layout before round N + 1.
-# route_merge.tcl writes 5_3_fillcell.odb only when no marker counts, and stops the stage in round 3.
-CHANGE_ROUTE_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run
-$(STAMPS)/change_route: $(STAMPS)/change_check FORCE
-	@key=$$( { cat $(STAMPS)/change_check eco/route_merge.tcl eco/route_nets.tcl eco/wires.tcl; $(call section,DESIGN ROUTING DETAILROUTE); echo '$(TOOLS) $(ROUTE_CORES) $(DONT_USE)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ "$$key" = "$$(cat $@ 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/5_3_fillcell.odb ]; then \
-		echo "change_route: inputs unchanged"; \
-	else \
-		rm -f $@ $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/eco_reroute_*.txt $(ECO_RESULTS)/eco_wires_again_*.txt; \
-		for round in 1 2 3; do \
-			ECO_ROUND=$$round $(CHANGE_ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_merge.tcl RUN_LOG_NAME_STEM=5_3_eco_merge_$$round || exit 1; \
-			[ ! -f $(ECO_RESULTS)/5_3_fillcell.odb ] || break; \
-			ECO_ROUND=$$round $(CHANGE_ROUTE_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_nets.tcl RUN_LOG_NAME_STEM=5_3_eco_route_again_$$round || exit 1; \
-		done; \
-		[ -f $(ECO_RESULTS)/5_3_fillcell.odb ] && echo $$key > $@; \
-	fi
-$(eval $(call stage,change_func,$(STAMPS)/change_route,$(ECO_FUNC_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func,5_4_eco_swaps.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_shift,$(STAMPS)/change_func,$(ECO_SHIFT_INPUTS),DESIGN ROUTING DETAILROUTE,run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift,5_5_eco_swaps.txt,$(ROUTE_CORES),eco))
-$(eval $(call stage,change_apply,$(STAMPS)/change_shift,$(ECO_APPLY_INPUTS),DESIGN,run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply,5_route.odb,$(NUM_CORES),eco))
-$(eval $(call stage,change_final,$(STAMPS)/change_apply,$(FINAL_INPUTS),DESIGN FINISH,do-finish do-gds,6_final.gds,$(NUM_CORES),eco))
-
-change_synth: $(STAMPS)/change_synth
-change: $(STAMPS)/change_final
-
 # SIGN-OFF
-# The frozen design is signed off beside the ECO's build, then the ECO. The own checks and the hand-off
-# views read the ECO's database, the one delivered. They run even when a sign-off run fails, and make fails
-# if any of them does.
-SIGNED_RESULTS = $(ECO_RESULTS)
-FROZEN_SIGNOFF_CORES ?= 3
-
+# The own checks and the hand-off views run even when the sign-off run fails, and make fails if any of them does.
 signoff: final
-	@mkdir -p $(BUILD)/eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_SIGNOFF_CORES) > $(BUILD)/eco/frozen_signoff.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory change || status=1; \
-	wait $$frozen || status=1; \
-	tail -n 40 $(BUILD)/eco/frozen_signoff.log; \
-	if [ $$status = 0 ]; then \
-		signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-		openroad -python -exit scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb || status=1; \
-		$(PYTHON) scripts/scan_shift_sim.py $(SIGNED_RESULTS)/6_final.v || status=1; \
-		$(PYTHON) scripts/four_state_sim.py --rtl $(ECO_SOURCE)/rtl || status=1; \
-		$(PYTHON) scripts/flat_timing.py $(SIGNED_RESULTS)/6_final.v || status=1; \
-		openroad -python -exit scripts/check_targets.py $(SIGNED_RESULTS)/6_final.odb \
-			$(BUILD)/signoff/ellsworth_plt_eco/bench/run.test=workload.log || status=1; \
-		$(MAKE) --no-print-directory views-only || status=1; \
-	fi; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py $(RESULTS)/6_final.v || status=1; \
+	$(PYTHON) scripts/four_state_sim.py --rtl rtl || status=1; \
+	$(PYTHON) scripts/flat_timing.py $(RESULTS)/6_final.v || status=1; \
+	openroad -python -exit scripts/check_targets.py $(RESULTS)/6_final.odb \
+		$(BUILD)/signoff/ellsworth_plt/bench/run.test=workload.log || status=1; \
+	$(MAKE) --no-print-directory views-only || status=1; \
 	exit $$status
 
 # CI
-# The ECO's configuration is checked on the patched copy as far as its RTL and bench, and the patched model
-# passes its own tests.
 ci-flow: $(STAMPS)/global_place
 
-ci: eco-source
+ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES)
 	$(PYTHON) -m pytest -q tests
-	$(PYTHON) -m pytest -q $(ECO_SOURCE)/tests/test_model.py
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
@@ -213,14 +116,14 @@ clean:
 
 # VIEWS
 # The hand-off views are written from the final database and then read back by the tools that use them.
-FINAL_ODB ?= $(SIGNED_RESULTS)/6_final.odb
-FINAL_GDS ?= $(SIGNED_RESULTS)/6_final.gds
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_GDS ?= $(RESULTS)/6_final.gds
 VIEWS = $(BUILD)/views
 VIEWS_CORES ?= 4
 VIEWS_RUN = FINAL_ODB=$(abspath $(FINAL_ODB)) FINAL_GDS=$(abspath $(FINAL_GDS)) VIEWS_DIR=$(abspath $(VIEWS)) \
 	$(ORFS) NUM_CORES=$(VIEWS_CORES) run
 
-views: change
+views: final
 	@$(MAKE) --no-print-directory views-only
 
 views-only:

@@ -43,6 +43,21 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SETTLE_CYCLES = 64
 FULL_MASK = 0xFFFF_FFFF
 
+# A STATUS read in flight has bit 112 set. Its records, busy and palette size fields depend on timing, so the
+# bench compares only the zero bits and checks the records field against the trailers it saw and the palette
+# size against the record that the field counts.
+READ_IN_FLIGHT = 1 << 112
+IN_FLIGHT_MASK = 0xFF80_0000
+
+# EC_HOLD cycles before a held record moves, each with a STATUS read started at once
+SNAPSHOT_HOLDS = (4, 8, 12, 16, 20, 24)
+
+# A status read sampled at the first register clock edge after a core reset ends is refused, and one sampled
+# at the sixth edge or later is answered. The first access after a release meets the first edge and every
+# access takes two edges, so a status read may be the first access, the fourth or a later one, or follow
+# these idle cycles (six pclk cycles).
+RELEASE_CYCLES = 30
+
 # EC_HOLD cycles of the predictor contention pairs, counted from the drain before each pair
 CONTENTION_HOLDS = (480, 520, 560, 600, 640, 680, 720, 760, 1000)
 
@@ -64,12 +79,14 @@ class Case:
         self.block = Block()
         self.words = []
         self.settling = False
+        self.accesses_since_release = 0
 
     def note(self, text):
         self.notes.append(text)
 
     def beat(self, pixels, first, size32, slice_start, qp, measure=False):
         block = self.block
+        self.accesses_since_release = None
         opening = block.open is None and (not block.waiting_for_start or (first and slice_start))
         if opening and self.settling:
             raise ValueError(f"{self.title}: opening beat before the settings have crossed")
@@ -104,19 +121,35 @@ class Case:
         return None
 
     def write(self, address, data):
+        self.count_access()
         slverr = self.block.apb_write(address, data)
         self.words.append((OP_APB_WRITE << 120) | (int(slverr) << 44) | (address << 32) | data)
         if not slverr:
             self.settling = True
         return slverr
 
+    def count_access(self, reads_status=False):
+        since = self.accesses_since_release
+        if reads_status and not self.block.in_reset and since in (1, 2):
+            raise ValueError(f"{self.title}: status read too close to the end of a core reset")
+        if since is not None:
+            self.accesses_since_release = since + 1
+
     def read(self, address, mask=FULL_MASK):
         block = self.block
+        self.count_access(address in (ADDRESS_STATUS, ADDRESS_ERRORS))
         if address in (ADDRESS_STATUS, ADDRESS_ERRORS) and not block.in_reset and block.outstanding:
             raise ValueError(f"{self.title}: status read before a drain")
         data, slverr = block.apb_read(address)
         self.words.append((OP_APB_READ << 120) | (mask << 64) | (int(slverr) << 44) | (address << 32) | data)
         return data
+
+    def read_in_flight(self):
+        self.count_access(True)
+        data, slverr = self.block.apb_read(ADDRESS_STATUS)
+        require(not slverr, "STATUS read in flight answers")
+        self.words.append((OP_APB_READ << 120) | READ_IN_FLIGHT | (IN_FLIGHT_MASK << 64) | (ADDRESS_STATUS << 32)
+                          | data)
 
     def program(self, **values):
         for name, value in values.items():
@@ -129,17 +162,23 @@ class Case:
 
     def idle(self, cycles):
         self.words.append((OP_IDLE << 120) | cycles)
+        if cycles > 0:
+            self.block.wait()
+        if cycles >= RELEASE_CYCLES:
+            self.accesses_since_release = None
         if cycles >= SETTLE_CYCLES:
             self.settling = False
 
     def drain(self):
         self.words.append(OP_DRAIN << 120)
         self.block.drain()
+        self.accesses_since_release = None
 
     def core_reset(self, cycles):
         self.words.append((OP_CORE_RESET << 120) | cycles)
         self.block.core_reset()
         self.settling = False
+        self.accesses_since_release = 0
 
     def core_reset_hold(self):
         self.words.append(OP_CORE_RESET_HOLD << 120)
@@ -148,18 +187,20 @@ class Case:
 
     def core_reset_release(self):
         self.words.append(OP_CORE_RESET_RELEASE << 120)
-        self.block.in_reset = False
+        self.block.release_core()
         self.settling = False
+        self.accesses_since_release = 0
 
     def read_core_reset(self, address, cycles):
         block = self.block
         block.core_reset()
         block.in_reset = True
         data, slverr = block.apb_read(address)
-        block.in_reset = False
+        block.release_core()
         self.words.append((OP_READ_CORE_RESET << 120) | (cycles << 96) | (FULL_MASK << 64) | (int(slverr) << 44)
                           | (address << 32) | data)
         self.settling = False
+        self.accesses_since_release = 0
 
     def apb_reset(self, cycles):
         self.words.append((OP_APB_RESET << 120) | cycles)
@@ -776,12 +817,12 @@ def framing_run():
     case.cu(gradient(32, join_color(0, 0, 50), (4, 0, 0), (0, 4, 0), cell=4), qp=24, stray_first=(255,))
     case.cu(text_picture(rng, 16, white, [ink], 3), qp=20, slice_start=True, stray_first=(1,))
 
-    case.note("normal 16x16 and 32x32 CUs, then a drain and reads of STATUS (10 records) and ERRORS "
+    case.note("normal 16x16 and 32x32 CUs, then a drain and reads of STATUS (10 records, K = 6) and ERRORS "
               "(4 framing errors)")
     case.cu(text_picture(rng, 16, white, [ink, other], 6), qp=20)
     case.cu(gradient(32, join_color(100, 0, 0), (3, 3, 0), (0, 0, 0)), qp=24)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == 10, "framing STATUS")
+    require(case.read(ADDRESS_STATUS) == (6 << 17) | 10, "framing STATUS")
     require(case.read(ADDRESS_ERRORS) == 4, "framing ERRORS")
     return case
 
@@ -789,6 +830,7 @@ def framing_run():
 def core_reset_run():
     case = Case("core_reset")
     rng = random.Random(707)
+    status_rng = random.Random(717)
     white = join_color(255, 255, 255)
     ink = join_color(0, 0, 0)
 
@@ -820,11 +862,41 @@ def core_reset_run():
     case.core_reset(10)
 
     case.note("segment 2: a 16x16 CU offered in the first cycle after the reset, a drain and STATUS "
-              "and ERRORS reads")
+              "(1 record, K = 2) and ERRORS reads")
     case.cu(text_picture(rng, 16, white, [ink], 3), qp=20, slice_start=True)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == 1, "STATUS after reset")
+    require(case.read(ADDRESS_STATUS) == (2 << 17) | 1, "STATUS after reset")
     case.read(ADDRESS_ERRORS)
+
+    holds = ", ".join(str(hold) for hold in SNAPSHOT_HOLDS)
+    case.note(f"{len(SNAPSHOT_HOLDS)} rounds, each after a drain: an EC_HOLD of 3000 cycles, a 16x16 CU (of one color, "
+              "K = 1, in the even rounds, and with no pix_first on its opening beat, K = 0, in the odd ones), 800 "
+              f"idle cycles, then an EC_HOLD of {holds} cycles and a STATUS read in flight started at once. The "
+              "held record moves while the read waits for the core, so the palette size changes close to the "
+              "status snapshot")
+    flat = join_color(40, 120, 200)
+    for number, hold in enumerate(SNAPSHOT_HOLDS):
+        case.drain()
+        case.ec_hold(3000)
+        if number % 2 == 0:
+            result = case.cu(solid(16, flat), qp=20)
+            require(len(result.palette) == 1, "one-color CU")
+        else:
+            result = case.cu(text_picture(status_rng, 16, white, [ink], 4), qp=20, missing_first=True)
+            require(not result.palette_coded, "framing error CU")
+        case.idle(800)
+        case.ec_hold(hold)
+        case.read_in_flight()
+    case.drain()
+
+    case.note("a 32x32 CU of 31 lattice colors in 4x4 blocks, a drain and a STATUS read (K = 31), then the same "
+              "with 32 colors (K = 32), so that every bit of the palette size field is read as 1 and as 0")
+    for count in (31, 32):
+        colors = status_rng.sample(lattice_colors(20), count)
+        result = case.cu(blocks(32, (colors * 3)[:64], 4, 4), qp=24)
+        require(len(result.palette) == count, "lattice palette size")
+        case.drain()
+        require(case.read(ADDRESS_STATUS) >> 17 == count, "STATUS palette size")
 
     case.note("segment 3: CORE_RESET_HOLD, reads of STATUS and ERRORS inside it (slverr, data 0), of "
               "ID and CLUSTER_LIMIT (kept), release, then a slice-start CU offered at once")
@@ -835,30 +907,54 @@ def core_reset_run():
     require(case.read(ADDRESS_CLUSTER_LIMIT) == 12, "APB keeps its registers")
     case.core_reset_release()
     case.cu(text_picture(rng, 16, white, [ink, join_color(0, 90, 0)], 6), qp=20, slice_start=True)
-    case.note("normal CUs, drain, STATUS (3 records) and ERRORS")
+    case.note("normal CUs, drain, STATUS (3 records, K = 2) and ERRORS")
     case.cu(gradient(32, join_color(30, 30, 30), (5, 5, 0), (0, 0, 5), cell=4), qp=24)
     case.cu(text_picture(rng, 16, white, [ink], 4), qp=20)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == 3, "STATUS after hold")
+    require(case.read(ADDRESS_STATUS) == (2 << 17) | 3, "STATUS after hold")
     case.read(ADDRESS_ERRORS)
 
+    case.note("STATUS reads in flight: after a 16x16 CU of three colors (K = 3), after 128 beats of a 32x32 CU "
+              "of 256 random colors (K = 32) and after its last beat; then 1,500 idle cycles and five rounds of "
+              "a STATUS read in flight and 180 idle cycles, while that CU's record is sent. The three-color "
+              "record is the last one sent before segment 4")
+    result = case.cu(text_picture(status_rng, 16, white, [ink, join_color(0, 0, 150)], 5), qp=20)
+    require(len(result.palette) == 3, "three-color CU")
+    case.read_in_flight()
+    busy = random_uses_picture(status_rng)
+    case.cu(busy, qp=30, beats=range(128))
+    case.read_in_flight()
+    result = case.cu(busy, qp=30, beats=range(128, 256))
+    require(len(result.palette) == 32, "32-entry palette in flight")
+    case.read_in_flight()
+    case.idle(1500)
+    for _ in range(5):
+        case.read_in_flight()
+        case.idle(180)
+
     case.note("segment 4: a STATUS read with rst_n driven low in its first access cycle, while the read waits "
-              "for the core (slverr, data 0), the reset released 20 cycles after the read ends, then a "
-              "slice-start CU offered at once and a 32x32 CU")
+              "for the core and the 32x32 record is still being sent (slverr, data 0), the reset released 20 "
+              "cycles after the read ends; a STATUS read that starts in the first register clock cycle after "
+              "the release (slverr, data 0), 30 idle cycles and a STATUS read (0: no record, not busy, K = 0); "
+              "then a slice-start CU, a STATUS read in flight and a 32x32 CU")
     case.read_core_reset(ADDRESS_STATUS, 20)
+    case.read(ADDRESS_STATUS)
+    case.idle(30)
+    require(case.read(ADDRESS_STATUS) == 0, "STATUS after the release")
     case.cu(text_picture(rng, 16, white, [ink, join_color(0, 0, 150)], 5), qp=20, slice_start=True)
+    case.read_in_flight()
     case.cu(random_uses_picture(rng), qp=30)
 
-    case.note("segment 5: the same with an ERRORS read, after the first 30 beats of a 16x16 CU and with "
-              "CUs in flight (the rest of that CU is dropped); then a slice-start CU, a drain and STATUS "
-              "(1 record) and ERRORS reads")
+    case.note("segment 5: a read like the one opening segment 4, of ERRORS, after the first 30 beats of a 16x16 "
+              "CU and with CUs in flight (the rest of that CU is dropped); then a slice-start CU, a drain and "
+              "STATUS (1 record, K = 2) and ERRORS reads")
     cut = text_picture(rng, 16, white, [ink], 7)
     case.cu(cut, qp=20, beats=range(30))
     case.read_core_reset(ADDRESS_ERRORS, 10)
     case.cu(cut, qp=20, beats=range(30, 64))
     case.cu(text_picture(rng, 16, white, [ink], 8), qp=20, slice_start=True)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == 1, "STATUS after the read in reset")
+    require(case.read(ADDRESS_STATUS) == (2 << 17) | 1, "STATUS after the read in reset")
     case.read(ADDRESS_ERRORS)
     return case
 
@@ -978,7 +1074,7 @@ def apb_run():
 
     case.note("traffic: 16x16 text, a 32x32 CU of 257 colors (overflow), a 16x16 CU with a stray "
               "pix_first, a 16x16 CU of 256 colors, a 32x32 CU of 256 colors; then a drain and reads of "
-              "STATUS (5 records, idle) and ERRORS (1 framing error, 1 overflow CU)")
+              "STATUS (5 records, idle, K = 20) and ERRORS (1 framing error, 1 overflow CU)")
     case.cu(text_picture(rng, 16, white, [ink], 5), qp=20, slice_start=True)
     colors = distinct_colors(rng, 257)
     case.cu((colors * 4)[:1024], qp=20)
@@ -986,15 +1082,15 @@ def apb_run():
     case.cu(distinct_colors(rng, 256), qp=20)
     case.cu(shuffled_uses(rng, distinct_colors(rng, 256), 4), qp=20)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == 5, "STATUS after traffic")
+    require(case.read(ADDRESS_STATUS) == (20 << 17) | 5, "STATUS after traffic")
     require(case.read(ADDRESS_ERRORS) == 0x0001_0001, "ERRORS after traffic")
 
-    case.note("the first 20 beats of a 32x32 CU, a STATUS read (5 records, busy), the rest of the CU, "
-              "another 32x32 CU of 257 colors, a drain and reads of STATUS (7 records, idle) and ERRORS "
-              "(1 framing error, 2 overflow CUs)")
+    case.note("the first 20 beats of a 32x32 CU, a STATUS read (5 records, busy, K = 20), the rest of the CU, "
+              "another 32x32 CU of 257 colors, a drain and reads of STATUS (7 records, idle, K = 0 for the "
+              "CU that is not palette-coded) and ERRORS (1 framing error, 2 overflow CUs)")
     partial = text_picture(rng, 32, white, [ink, join_color(90, 0, 0)], 20)
     case.cu(partial, qp=20, beats=range(20))
-    require(case.read(ADDRESS_STATUS) == 0x0001_0005, "STATUS busy")
+    require(case.read(ADDRESS_STATUS) == (20 << 17) | 0x0001_0005, "STATUS busy")
     case.cu(partial, qp=20, beats=range(20, 256))
     case.cu((colors * 4)[:1024], qp=20)
     case.drain()

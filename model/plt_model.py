@@ -506,6 +506,8 @@ class Block:
         self.predictor = []
         self.sequence = 0
         self.records = 0
+        self.sent_palette_size = 0
+        self.just_released = True
         self.framing_errors = 0
         self.overflow_cus = 0
         self.open = None
@@ -517,12 +519,24 @@ class Block:
         self.segment += 1
         self.reset_core()
 
+    def release_core(self):
+        self.in_reset = False
+        self.just_released = True
+
     def apb_reset(self):
         self.registers = DEFAULT_SETTINGS
+        self.just_released = False
+
+    # The register side learns of the end of a core reset through synchronizers, so a status read played
+    # straight after the release is refused as in reset. The case generator keeps every later status read
+    # far enough from the release to complete normally.
+    def wait(self):
+        self.just_released = False
 
     # PIXEL INPUT
 
     def beat(self, pixels, first, size32, slice_start, qp):
+        self.just_released = False
         if self.open is None:
             if self.waiting_for_start and not (first and slice_start):
                 return
@@ -548,6 +562,7 @@ class Block:
         self.predictor = result.predictor
         self.results.append(result)
         self.records = (self.records + 1) & 0xFFFF
+        self.sent_palette_size = len(result.palette) if result.palette_coded else 0
         if cu.tag.framing_error:
             self.framing_errors = (self.framing_errors + 1) & 0xFFFF
         if result.overflow:
@@ -559,10 +574,12 @@ class Block:
 
     def drain(self):
         self.outstanding = False
+        self.just_released = False
 
     # APB
 
     def apb_write(self, address, data):
+        self.just_released = False
         registers = self.registers
         if address == ADDRESS_CLUSTER_LIMIT and data <= DISTANCE_LIMIT:
             self.registers = replace(registers, cluster_limit=data)
@@ -582,6 +599,8 @@ class Block:
         return False
 
     def apb_read(self, address):
+        in_reset = self.in_reset or self.just_released
+        self.just_released = False
         registers = self.registers
         if address == ADDRESS_ID:
             return ID_VALUE, False
@@ -595,10 +614,10 @@ class Block:
             return registers.pred_size, False
         if address == ADDRESS_RUN_COST:
             return (registers.cost_escape << 16) | (registers.cost_above << 8) | registers.cost_index, False
-        if address in (ADDRESS_STATUS, ADDRESS_ERRORS) and self.in_reset:
+        if address in (ADDRESS_STATUS, ADDRESS_ERRORS) and in_reset:
             return 0, True
         if address == ADDRESS_STATUS:
-            return (int(self.open is not None) << 16) | self.records, False
+            return (self.sent_palette_size << 17) | (int(self.open is not None) << 16) | self.records, False
         if address == ADDRESS_ERRORS:
             return (self.overflow_cus << 16) | self.framing_errors, False
         return 0, True
@@ -635,12 +654,14 @@ def replay(words):
             block.core_reset()
             block.in_reset = True
         elif op == OP_CORE_RESET_RELEASE:
-            block.in_reset = False
+            block.release_core()
         elif op == OP_READ_CORE_RESET:
             block.core_reset()
             block.in_reset = True
             check_read(block, word, number)
-            block.in_reset = False
+            block.release_core()
+        elif op == OP_DRAIN or (op == OP_IDLE and low > 0):
+            block.wait()
     return block
 
 

@@ -74,6 +74,7 @@ module ellsworth_plt
   logic core_in_reset;
   logic [15:0] status_records;
   logic status_busy;
+  logic [5:0] sent_palette_size;
   logic [15:0] framing_errors;
   logic [15:0] overflow_cus;
 
@@ -112,6 +113,7 @@ module ellsworth_plt
     .status_data(status_data),
     .status_records(status_records),
     .status_busy(status_busy),
+    .sent_palette_size(sent_palette_size),
     .framing_errors(framing_errors),
     .overflow_cus(overflow_cus),
     .core_in_reset(core_in_reset)
@@ -371,7 +373,8 @@ module ellsworth_plt
     .cost_ready(cost_ready),
     .cost_data(cost_data),
     .done(stage3_done),
-    .record_sent(record_sent)
+    .record_sent(record_sent),
+    .sent_palette_size(sent_palette_size)
   );
 
   // SHARED MEMORIES

@@ -26,7 +26,8 @@ module plt_output
   input  logic cost_ready,
   output logic [31:0] cost_data,
   output logic done,
-  output logic record_sent
+  output logic record_sent,
+  output logic [5:0] sent_palette_size
 );
 
   typedef enum logic [2:0] {
@@ -350,6 +351,17 @@ module plt_output
           cost_done <= 1'b1;
         end
       end
+    end
+  end
+
+  // LAST RECORD SENT
+  // Written with record_sent, not at the trailer transfer, so that a status snapshot pairs it with the
+  // record count of the same cycle. The tag still holds that record's CU, since stage 3 moves on after done.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_palette_size <= 6'd0;
+    end else if (record_sent) begin
+      sent_palette_size <= palette_size;
     end
   end
 

@@ -15,6 +15,7 @@ module plt_settings
   output logic [63:0] status_data,
   input  logic [15:0] status_records,
   input  logic status_busy,
+  input  logic [5:0] sent_palette_size,
   input  logic [15:0] framing_errors,
   input  logic [15:0] overflow_cus,
   output logic core_in_reset
@@ -73,7 +74,7 @@ module plt_settings
 
   always_ff @(posedge clk) begin
     if (status_capture) begin
-      status_data <= {overflow_cus, framing_errors, 15'd0, status_busy, status_records};
+      status_data <= {overflow_cus, framing_errors, 9'd0, sent_palette_size, status_busy, status_records};
     end
   end
 

@@ -1,6 +1,11 @@
 // Self-checking top-level testbench that plays a case folder against the palette encoder.
 `timescale 1ns / 1ps
 
+// Cases are read from the project root unless the build names another folder
+`ifndef CASE_FOLDER
+`define CASE_FOLDER "tests/cases/"
+`endif
+
 module ellsworth_plt_tb;
 
   // STIMULUS OPERATIONS
@@ -31,6 +36,8 @@ module ellsworth_plt_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam int MESSAGES_PER_CHECK = 3;
   localparam int ERROR_LIMIT = 100;
+  localparam int RECORD_DEPTH = COST_DEPTH;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h018;
 
   // Two synchronizer flops and the port register: a reset must show at the ports from
   // its fourth sample on, and an access may meet it in the three before.
@@ -133,6 +140,11 @@ module ellsworth_plt_tb;
   int cost_first [0:SEGMENTS-1];
   int cost_total [0:SEGMENTS-1];
   int segment_count = 1;
+
+  // Palette size of every expected record, from its header, for the STATUS checks
+  logic [5:0] record_palette_size [0:RECORD_DEPTH-1];
+  int record_first [0:SEGMENTS-1];
+  int records_loaded = 0;
 
   // PROGRESS
   longint cycle = 0;
@@ -330,7 +342,7 @@ module ellsworth_plt_tb;
     string folder;
     int segment;
     int last_segment;
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {`CASE_FOLDER, test_name, "/"};
     sizes[0] = '0;
     sizes[1] = '0;
     sizes[2] = '0;
@@ -361,6 +373,7 @@ module ellsworth_plt_tb;
       ec_received[index] = 0;
       cost_received[index] = 0;
       records_total[index] = 0;
+      record_first[index] = 0;
       records_in_segment[index] = 0;
       cus_completed[index] = 0;
     end
@@ -388,12 +401,24 @@ module ellsworth_plt_tb;
         if (ec_total[segment] == 0) begin
           ec_first[segment] = line;
         end
+        if (line == 0 || expect_ec[line - 1][64]) begin
+          if (records_total[segment] == 0) begin
+            record_first[segment] = records_loaded;
+          end
+          if (records_loaded < RECORD_DEPTH) begin
+            record_palette_size[records_loaded] = expect_ec[line][18:13];
+          end
+          records_loaded = records_loaded + 1;
+        end
         ec_total[segment] = ec_total[segment] + 1;
         if (expect_ec[line][64]) begin
           records_total[segment] = records_total[segment] + 1;
         end
         last_segment = segment;
       end
+    end
+    if (records_loaded > RECORD_DEPTH) begin
+      fail("case_files", $sformatf("expect_ec holds %0d records, at most %0d", records_loaded, RECORD_DEPTH));
     end
     last_segment = 0;
     for (int line = 0; line < cost_count; line++) begin
@@ -766,6 +791,7 @@ module ellsworth_plt_tb;
     logic [11:0] address;
     logic [31:0] mask;
     int waited;
+    int records_before;
     word = stimulus[line];
     is_write = word[127:120] == OP_APB_WRITE;
     address = word[43:32];
@@ -773,6 +799,7 @@ module ellsworth_plt_tb;
     if (!aligned) begin
       @(negedge apb_clock);
     end
+    records_before = records_in_segment[stimulus_segment];
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_write = is_write;
@@ -811,10 +838,39 @@ module ellsworth_plt_tb;
       fail("apb_read_mismatch", $sformatf("stimulus line %0d: read of 0x%03h gave %h expected %h mask %h",
                                           line + 1, address, apb_rdata, word[31:0], mask));
     end
+    if (!is_write && address == ADDRESS_STATUS && apb_slverr === 1'b0) begin
+      check_status(line, records_before, word[112]);
+    end
     @(negedge apb_clock);
     apb_sel = 1'b0;
     apb_enable = 1'b0;
     apb_write = 1'b0;
+  endtask
+
+  // STATUS FIELDS
+  // A read in flight counts between the trailers seen before and after its transfer. Every STATUS read
+  // must give the palette size of the last record that its records field counts.
+  task automatic check_status(input int line, input int records_before, input bit in_flight);
+    int segment;
+    int records;
+    logic [5:0] expected;
+    segment = stimulus_segment;
+    records = int'(apb_rdata[15:0]);
+    if (in_flight && (records < records_before || records > records_in_segment[segment])) begin
+      fail("status_records_range", $sformatf("stimulus line %0d: STATUS counts %0d records, %0d to %0d seen",
+                                             line + 1, records, records_before, records_in_segment[segment]));
+    end
+    if (records > records_total[segment]) begin
+      fail("status_records_range", $sformatf("stimulus line %0d: STATUS counts %0d records of %0d in segment %0d",
+                                             line + 1, records, records_total[segment], segment));
+    end
+    else begin
+      expected = records == 0 ? 6'd0 : record_palette_size[record_first[segment] + records - 1];
+      if (apb_rdata[22:17] !== expected) begin
+        fail("status_palette_size", $sformatf("stimulus line %0d: STATUS gives K %0d with %0d records, expected %0d",
+                                              line + 1, apb_rdata[22:17], records, expected));
+      end
+    end
   endtask
 
   function automatic bit next_is(input int line, input logic [7:0] operation);

@@ -254,6 +254,50 @@ def test_framing_restart_and_counters():
 
     block.core_reset()
     assert block.expect_cost[-1] == (1, COST_RESTART)
+    assert block.apb_read(ADDRESS_STATUS) == (0, True)
+    block.wait()
+    assert block.apb_read(ADDRESS_STATUS) == (0, False)
+
+
+def send_cu(block, pixels, first=True, slice_start=False):
+    for number in range(len(pixels) // 4):
+        opening = number == 0
+        block.beat(pixels[4 * number:4 * number + 4], first and opening, len(pixels) == 1024, slice_start, 0)
+
+
+def test_status_palette_size():
+    block = Block()
+    block.wait()
+    assert block.apb_read(ADDRESS_STATUS) == (0, False)
+
+    # 32 colors at least 80 apart open one entry each
+    levels = (0, 80, 160, 240)
+    colors = [join_color(red, green, blue) for red in levels for green in levels for blue in (0, 200)]
+    send_cu(block, [color for color in colors for _ in range(8)], slice_start=True)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0040_0001, False)
+
+    # two colors 336 apart
+    send_cu(block, [0x101010] * 128 + [0x808080] * 128)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0004_0002, False)
+
+    # opening beat without pix_first
+    send_cu(block, [0x101010] * 256, first=False)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0000_0003, False)
+
+    send_cu(block, [0x202020] * 256)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0002_0004, False)
+
+    # 257 colors
+    send_cu(block, list(range(257)) + [0] * 767)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0000_0005, False)
+
+    send_cu(block, [0x202020] * 256)
+    block.beat([0x303030] * 4, True, False, False, 0)
+    assert block.apb_read(ADDRESS_STATUS) == (0x0003_0006, False)
+
+    block.core_reset()
+    assert block.apb_read(ADDRESS_STATUS) == (0, True)
+    block.wait()
     assert block.apb_read(ADDRESS_STATUS) == (0, False)
 
 
