@@ -58,66 +58,12 @@ failure, never with a pass.
      - each Liberty model reads in OpenSTA, has the LEF's pins and has setup, hold and clock-to-output arcs
      - a pin missing from the LEF, and a Liberty syntax error
 
-The ECO stages check their own steps, and make stops when one fails.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Checks
-     - Seen to fail on
-   * - ``make eco-source``
-     - that ``eco/status_palette_size.patch`` applies to the tree with no fuzz
-     - a tree in which one context line of ``rtl/plt_output.sv`` was changed ("1 out of 2 hunks FAILED",
-       make exit 2, no key written)
-   * - ``eco/palette_size.tcl``
-     - writes the new data and scan inputs (``eco_endpoints.txt``) in the order in which the chains took
-       them, so that the functional-hold session numbers and places its hold cells the same way in every
-       run
-     - runs e4 and r3, with the script of 759e138, which sorted the scan inputs as the database's object
-       handles: the same plan and the same shift database (equal checksums) gave two orders of the same
-       40 lines, and from there different hold cells, a different cut-down copy and different wires
-   * - ``rule_check`` in ``eco/wires.tcl``
-     - the router's rule check (``drt::check_drc``) over a box, run twice, the second time with the gcell
-       grid moved by half of the check's 7 x 7 gcell tile; a marker counts where a run reports it more
-       than 0.1 um from that run's own tile edges. A marker line that the pattern cannot read stops the
-       run, and so does a grid that is not put back as it was
-     - r3's merged layout (the layout that sign-off failed): the two runs report 362 and 125 markers, of
-       which 485 lie within 0.1 um of their run's tile edges. The other two are one marker, which counts:
-       the M2 corner spacing between ``_052577_`` and
-       ``_052580_`` at (86.72, 159.16) um, which both runs report, 0.43 um and 0.93 um from their tile
-       edges. All 363 markers of the frozen layout in that box lie within 42 nm of a tile edge
-   * - ``eco/start_check.tcl``
-     - that the rule check reads no marker in the frozen layout, which sign-off passes, over the box of
-       the new wires widened by 3 um; otherwise the check does not agree with sign-off and the stage stops
-     - not seen to fail on a layout: its only input is the frozen layout. The rule check that it runs
-       failed on r3's merged layout as above
-   * - ``eco/route_nets.tcl``
-     - that every net to route is routed with no router marker left on the cut-down copy, that the router
-       left every held net as it was, and that after three routing passes no marker with a routed net
-       counts in the region; every net of such a marker, held or routed, loses its wires and is routed
-       again in the next pass
-     - on a small block, the router stopped after its first pass (``DETAILED_ROUTE_END_ITERATION=0``):
-       "10 routing markers left". A first version kept the held nets as ROUTED, and the router ripped them
-       up without guides and reached 83 markers by its 60th pass. The second pass was tried on a small
-       block with a copy of the script that took every held net in a marker: three held nets were routed
-       again and the region's check then read no marker
-   * - ``eco/route_merge.tcl`` (in rounds, ``make change``'s ``change_route``)
-     - that every net with pins has wires, and that the rule check in the full layout, over the box of the
-       rerouted wires widened by 1 um, counts no marker. Each net of a marker that counts, rerouted or
-       held, is routed again by ``eco/route_nets.tcl`` on the merged layout, and the merge runs again, up
-       to three rounds; a marker with no net, or one left in round 3, stops the stage. Until 882eb42 a
-       marker on a rerouted net passed when the frozen layout showed one of its kind and layer in the box,
-       and that let r3's corner spacing through
-     - r3's routed wires, put through the merge rounds of 882eb42 in a scratch build: round 1 counted the
-       M2 corner spacing (1 marker counts, 485 left out at tile edges) and wrote ``_052577_`` and
-       ``_052580_`` to route again; ``eco/route_nets.tcl`` routed the two on a cut-down copy of 70 squares
-       in under 2 minutes, and round 2 counted no marker. The stage itself stops only when a
-       marker still counts in round 3, which no layout has shown yet
-
-The patched bench was also run against the frozen RTL (a scratch copy of the project whose patched copy
-held release 1.0.1's ``rtl/``). Five runs fail, the first in ``apb`` with "read of 0x018 gave 00000005
-expected 00280005", so the ECO configuration's bench reads the patched cases and checks the new field.
+Release 1.1 added the ``STATUS`` palette size as an ECO on the frozen design, and its ECO stages checked
+their own steps: the patch applying with no fuzz, a fixed order of the new scan inputs, the router's rule
+check in two tilings, a clean rule check of the frozen layout over the change's box, and the routing and
+merge checks of the cut-down copy. These scripts stand at commit e2406a9, where this note lists each
+check with the bad input it failed on, and runs e5 and r4 record them (``runs/e5.rst``, ``runs/r4.rst``).
+The tree at head builds the field from ``rtl/``, so these checks are not part of its flow.
 
 ``model/plt_model.py --check`` regenerates the bench vectors and compares them with the committed ones. It
 failed on a copy with one digit of ``expect_ec.hex`` changed and on a copy with a wrong register read
@@ -208,12 +154,12 @@ every run.
 STATUS palette size
 -------------------
 
-The palette size field of ``STATUS`` adds a 6-bit register to ``plt_output`` and six bits to the status
-snapshot in ``plt_settings``. The ``mutants`` check on that RTL draws no mutant in the new lines (27 of 30
-caught over all modules with 3 proved equivalent, 18 of 20 in control logic, and the survivors 3, 16, 32,
-93 and 102 all lie elsewhere). The obvious mutants of the new lines were therefore written into scratch
-copies of the RTL outside the repository, and the whole bench was run on each with ``signoff run
-signoff/ellsworth_plt.toml --only bench``. Every one fails the bench.
+The palette size field of ``STATUS`` is a 6-bit register in ``plt_output`` (``sent_palette_size``) and six
+bits of the status snapshot in ``plt_settings``. The ``mutants`` check on the RTL with the field draws no
+mutant in its lines (27 of 30 caught over all modules with 3 proved equivalent, 18 of 20 in control logic,
+and the survivors 3, 16, 32, 93 and 102 all lie elsewhere). The obvious mutants of the field were
+therefore written into scratch copies of the RTL outside the repository, and the whole bench was run on
+each with ``signoff run signoff/ellsworth_plt.toml --only bench``. Every one fails the bench.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +194,7 @@ The mutant that writes the register in the trailer's own cycle is caught by a si
 falls in the one cycle where it differs, so a one-cycle skew against the count is not caught in general.
 ``tests/test_model.py`` fails (``test_status_palette_size``) on a copy of the model that keeps the palette
 size across a core reset.
+
+The bench was also run on release 1.0.1's RTL, which has no palette size field, in a scratch copy of the
+project. Five runs fail, the first in ``apb`` with "read of 0x018 gave 00000005 expected 00280005", so the
+bench and its cases check the field.

@@ -7,9 +7,12 @@ signal pins on all four edges, grouped by interface. Each of the eight encoder c
 
 The figures below are from release 1.0.1 (commit f3d88d1): the final database of run r1, which rebuilt
 release 1.0's layout (run p4) from its own commit, and the sign-off run and views of r1
-(``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 adds the palette size to ``STATUS`` as an ECO on
-this layout (run e4). Its outline, pins and placement of the frozen cells are those of 1.0.1, and the
-figures that it changes are listed under Release 1.1 near the end of this note.
+(``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 (commit e2406a9) added the palette size to
+``STATUS`` as an ECO on this layout (run e4). Its outline, pins and placement of the frozen cells are those
+of 1.0.1, and the figures that it changes are listed under Release 1.1 near the end of this note.
+
+The tree at head holds release 1.1's function and builds it as one design from ``rtl/``. It is not signed
+off, and no run of it has finished, so this note gives no figure for it.
 
 Outline
 -------
@@ -371,12 +374,13 @@ macros plus the clock energy of their typical-only Liberty views, so it and the 
 Views
 -----
 
-``make views`` builds the views from the signed database into ``build/views/`` and then reads each back in
-the tool that uses it, failing on the first view that does not load or does not match the database. The
-signed database is the one that ``make signoff`` signs off: release 1.0's at commit f3d88d1 (release
-1.0.1), the ECO's from the STATUS change on. ``make views-only`` does the same on the database that is
-there, without checking that the flow's stages are up to date, and ``FINAL_ODB`` names another database.
-The views are never committed.
+``make views`` builds the views from the final database into ``build/views/`` and then reads each back in
+the tool that uses it, failing on the first view that does not load or does not match the database. At
+head this is the database that ``make final`` builds from the tree, the same one that ``make signoff``
+signs off. The views of release 1.0.1 came from release 1.0's database (commit f3d88d1), and those of
+release 1.1 from the ECO's final database (commit e2406a9). ``make views-only`` does the same on the
+database that is there, without checking that the flow's stages are up to date, and ``FINAL_ODB`` names
+another database. The views are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -511,11 +515,12 @@ register as sign-off and read +15.24 ps, equal to sign-off, and with SS and FF t
 On the frozen database the two choices were ``u_ingest.pin_beat[12]`` (+18.19 ps) and
 ``u_predictor.pick_entry[27]`` (+17.86 ps). The port summary now names its reference registers. The chip should budget with sign-off's 15.2 ps. In 1.1 chains 10 and 11 hold
 1,002 flops and the other chains 1,001, so every chain but those two gives its data out inverted. Release 1.1
-is commit e2406a9, signed off by its release check (run r4, ``runs/r4.rst``): ``make signoff`` from an empty
-build folder rebuilt the frozen design and the ECO, gave SIGNOFF PASS for both, and wrote and loaded every
-view on the ECO's final database. r4's ECO sign-off gave the same worst setup (+15.236 ps) and hold
-(+7.092 ps), cell counts and power as e4's, and its port summary the same ``cost_ready`` figure (17.8 ps);
-the other figures in the table above are e4's and were not read again from r4's views.
+is commit e2406a9, signed off by its release check (run r4, ``runs/r4.rst``). At that commit, ``make
+signoff`` from an empty build folder rebuilt the frozen design and the ECO, gave SIGNOFF PASS for both, and
+wrote and loaded every view on the ECO's final database. r4's ECO sign-off gave the same worst setup
+(+15.236 ps) and hold (+7.092 ps), cell counts and power as e4's, and its port summary the same
+``cost_ready`` figure (17.8 ps). The other figures in the table above are e4's and were not read again
+from r4's views.
 
 Sign-off status
 ---------------
@@ -523,4 +528,6 @@ Sign-off status
 Release 1.0.1 is signed off: the sign-off run of run r1 passed every check in both modes at SS, TT and FF
 with nothing pending, and the project's own checks and the views passed. The figures of that run equal
 those in ``runs/signoff.csv``. Release 1.1 is signed off by run r4: the frozen design and the ECO each gave
-SIGNOFF PASS with nothing pending, and the own checks and views passed on the ECO's database.
+SIGNOFF PASS with nothing pending, and the own checks and views passed on the ECO's database. Release 1.1
+is the last signed-off release. The tree at head is not signed off, because its first full ``make
+signoff`` has not finished.

@@ -304,18 +304,39 @@ address complete with ``apb_slverr`` high and change nothing. A refused read ret
      - none
 
 The limits compare with a sum of absolute differences over R, G and B. A range check sees the whole
-32-bit write data. ``STATUS`` counts a record when its trailer moves on ``ec_``. The counters wrap at
-16 bits and clear on a core reset. Reads of ``STATUS`` and ``ERRORS`` fetch the values from the core and
-take a few ``pclk`` cycles with ``apb_ready`` low. The core takes one snapshot for each such read, so all
-fields of a read come from the same core cycle.
+32-bit write data. The counters of ``STATUS`` and ``ERRORS`` wrap at 16 bits and clear on a core reset.
+Reads of ``STATUS`` and ``ERRORS`` fetch the values from the core and take a few ``pclk`` cycles with
+``apb_ready`` low. The core takes one snapshot for each such read, so all fields of a read come from the
+same core cycle.
 
-The palette size field came with release 1.1. In release 1.0.1, bits 31:17 of ``STATUS`` read 0.
+.. list-table:: ``STATUS`` fields
+   :header-rows: 1
 
-The palette size field of ``STATUS`` holds K of the last record whose trailer moved on ``ec_``, as in
-that record's header, so it is 0 for a record that is not palette-coded. It changes in the same core
-cycle as the record count. A read that counts N records therefore always shows the K of the N-th record
-since the last core reset, and 0 when N is 0. A core reset clears the field, and it stays 0 until the next
-trailer moves. Bits 31:23 read 0.
+   * - Bits
+     - Field
+     - After a core reset
+     - Changes
+   * - 15:0
+     - records sent
+     - 0
+     - counts one for each record whose trailer moves on ``ec_``
+   * - 16
+     - a CU in flight
+     - 0
+     - high while any pipeline stage holds a CU
+   * - 22:17
+     - palette size K of the last record sent (0 to 32)
+     - 0
+     - takes K from the header of each record whose trailer moves on ``ec_``, 0 for a record that is not
+       palette-coded, in the same core cycle as the record count
+   * - 31:23
+     - reserved
+     - 0
+     - always 0
+
+Because the record count and the palette size change in the same core cycle, a read that counts N records
+always shows the K of the N-th record since the last core reset, and 0 when N is 0. After a core reset the
+palette size stays 0 until the next trailer moves, and a ``presetn`` reset alone leaves it as it was.
 
 Resets
 ------

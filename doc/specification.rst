@@ -249,17 +249,13 @@ every flop can be a scan flop. Settings cross from the register domain by a four
 a shadow copy that stays stable while the request is high. Status crosses back the same way. Every
 crossing is bounded to 1.0 ns.
 
-The palette size of the last record sent came with release 1.1. The RTL in ``rtl/`` is the frozen design
-of release 1.0.1, and the release 1.1 RTL is that tree with ``eco/status_palette_size.patch`` applied, which
-make does in ``build/eco/source``. The paragraph below describes release 1.1.
-
 For each ``STATUS`` or ``ERRORS`` read the core copies all the status fields in one cycle into a snapshot
 (``status_data`` in ``plt_settings``), and the register file reads only that snapshot. The fields are the
 record count, the busy flag, the palette size of the last record sent and the two error counts.
-``plt_output`` keeps that palette size in a 6-bit register, cleared by the core reset. The register takes
-the header's K of the record in stage 3 when ``record_sent`` is high, which is the cycle after the trailer
-moved and the same cycle in which the sequencer counts the record. A snapshot therefore never pairs a
-record count with the palette size of another record.
+``plt_output`` keeps that palette size in a 6-bit register (``sent_palette_size``), cleared by the core
+reset. The register takes the header's K of the record in stage 3 when ``record_sent`` is high, which is
+the cycle after the trailer moved and the same cycle in which the sequencer counts the record. A snapshot
+therefore never pairs a record count with the palette size of another record.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -380,6 +376,8 @@ under each pad.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit fede0ef. Coverage by the bench is 99.3% of lines and 99.0% of branches, and
-the bench catches 27 of 30 drawn mutants over all modules and 18 of 20 in control logic. From here on an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit fede0ef. Since then it has changed only to add the palette size field of
+``STATUS``, for release 1.1. In the sign-off of run p4, coverage by the bench is 99.3% of lines and 99.0%
+of branches, and the bench catches 27 of 30 drawn mutants over all modules and 18 of 20 in control logic.
+Run r4 gives the same figures with the field. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.

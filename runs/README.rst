@@ -197,6 +197,9 @@ Each release is named by its commit.
        build folder by ``make signoff`` (run r4)
      - SIGNOFF PASS for the frozen design and for the ECO in run r4
 
+Release 1.1 is the last signed-off release. From commit 51e6fc1 on, the tree builds release 1.1's function
+as one design from ``rtl/``, with no ECO, and no run of it has finished yet.
+
 The layout picture in ``runs/layout.png`` is run r4's ECO final database (release 1.1), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
 the picture looks as p4's did. Runs r1 and r2 rebuilt p4's layout: the same cell count, wire length and

@@ -9,15 +9,34 @@ model, constraints, the Tcl flow and the sign-off configuration.
 
 ![Routed layout](runs/layout.png)
 
-Release 1.0.1 is **signed off** at commit f3d88d1. Its layout is release 1.0's (commit 6ac3841, run p4),
-rebuilt by make from that commit's own files into an empty build folder, and its hand-off views are
-corrected: the abstract leaves the monitor keep-out open, each SDC stands alone, the pins are fixed by a
-pin file, and one SPEF serves every corner. In a fresh clone whose build folder started empty, `make
-start` rebuilt the layout in 4 h 16 min, and `make signoff` at commit f3d88d1 then reused it and gave
-SIGNOFF PASS, with the project's own scripts and views passing (run r1). Runs are described in
-[runs/README.rst](runs/README.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
+## Releases
 
-Release 1.1 is **signed off** at commit e2406a9. It adds the palette size K of the last record to `STATUS` (bits 22:17) as an ECO on the frozen design. The tree holds the frozen design, release 1.0.1's RTL, bench, model and cases, and `make final` builds its layout from them. The change to those files is the patch `eco/status_palette_size.patch`, which make applies to a copy under the build folder, and the ECO is a chain of scripts on the frozen final database with its own sign-off configuration, `signoff/ellsworth_plt_eco.toml`. The release check (run r4) was `make signoff` in a fresh clone at e2406a9 with an empty build folder, in one run of 2 h 41 min: the frozen design gave SIGNOFF PASS (29 passed) and the ECO SIGNOFF PASS (30 passed), with the frozen pins, outline and placement kept, 133 cells added, 15 removed, none moved and 477 of 75,845 nets routed again, and every own script and view passing. The ECO routes the same wires from run to run (runs e5, e5b and r4 gave the same router markers; e5 and e5b equal wire files), and its merge check fails on any rule marker that is not at a check tile's edge. The table gives each target against run r4's ECO sign-off: its worst setup and hold, power, cell counts, CU interval, ECO goals and own scripts were read from r4; the per-corner slack, slews and clock arrival are run e4's (the same ECO, whose worst setup and hold r4 equals) and were not read again from r4's report.
+Each release is named by its commit and is rebuilt from a clone of that commit with an empty build folder.
+
+| Release | Commit | Content | Rebuilt by |
+|---|---|---|---|
+| 1.0 | 6ac3841 | the first signed-off layout (run p4) | `make signoff` |
+| 1.0.1 | f3d88d1 | release 1.0's layout with corrected hand-off views: the abstract leaves the monitor keep-out open, each SDC stands alone, the pins are fixed by a pin file and one SPEF serves every corner (run r1) | `make signoff`, whose `make start` rebuilds the layout from commit 6ac3841 into `build/start` (4 h 16 min in run r1) |
+| 1.1 | e2406a9 | release 1.0.1's function with the palette size K of the last record in `STATUS` (bits 22:17), added as an ECO on the frozen design (run r4) | `make signoff`, which builds the frozen design and the ECO on it and signs both off (2 h 41 min in run r4) |
+
+Release 1.1 at commit e2406a9 is the last signed-off release. In run r4 the frozen design gave SIGNOFF
+PASS (29 passed) and the ECO SIGNOFF PASS (30 passed), and every own script and view passed.
+
+The tree at head holds release 1.1's function, with the `STATUS` palette size in `rtl/`, and builds it
+as one design from the tree, with one sign-off configuration. Head is **not signed off**. Its first full
+`make signoff` is running and has no result yet. Release 1.2 is planned as a rebuild of the same function
+that recovers power in the clock network and registers, with the same pins and outline, and is work in
+progress.
+
+Runs are described in [runs/README.rst](runs/README.rst), and chip integration in
+[doc/integration.rst](doc/integration.rst).
+
+## Targets
+
+The table gives each target against release 1.1's sign-off (run r4, commit e2406a9), not against head.
+Its worst setup and hold, power, cell counts, CU interval, ECO goals and own scripts were read from r4.
+The per-corner slack, slews and clock arrival are those of run e4, the same ECO, whose worst setup and hold
+r4 equals, and were not read again from r4's report.
 
 | Target | Specification | Measured (run r4, release 1.1, commit e2406a9) | Source |
 |---|---|---|---|
@@ -41,8 +60,8 @@ Release 1.1 is **signed off** at commit e2406a9. It adds the palette size K of t
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
 | ECO | frozen pins, pin order, outline and placement; no cell moved; at most 166 cells added and 758 nets rerouted | all kept, 0 moved, 133 added, 15 removed, 477 rerouted | sign-off (`frozen`, goals) |
 
-The RTL of release 1.0 was frozen at commit fede0ef, and the release 1.1 patch changes it only for the
-STATUS palette size. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
+The RTL was frozen at commit fede0ef for release 1.0 and has since changed only by the `STATUS` palette
+size of release 1.1. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
 a core of 33,724 um2. Utilization is defined once in the specification, as the sign-off run reports it.
 
 ## Layout of the repository
@@ -57,7 +76,6 @@ a core of 33,724 um2. Utilization is defined once in the specification, as the s
 | `flow/` | ORFS configuration and the project's Tcl for each stage |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state simulation, flat timing, targets |
-| `eco/` | the release 1.1 change: its patch, the netlist comparison and the ECO scripts |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -73,18 +91,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ellsworth_plt.toml --only lock,design,bench,coverage,mutants`, applies the
-ECO patch to a copy and runs `signoff run signoff/ellsworth_plt_eco.toml --only lock,design,bench` on it,
-runs the model's unit tests on the tree and on the copy, and then the flow through global placement,
-`signoff run --early` on the placed database and `scripts/check_floorplan.py`.
+It runs `signoff run signoff/ellsworth_plt.toml --only lock,design,bench,coverage,mutants` and the
+model's unit tests in `tests/`, then the flow through global placement, `signoff run --early` on the
+placed database and `scripts/check_floorplan.py`.
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
-    make synth floorplan place cts shift_hold grt route eco final   # the frozen design, from the tree
-    make eco-source     # the tree copied to build/eco/source with eco/status_palette_size.patch applied
-    make change         # the ECO on the frozen final database, in the flow variant eco
-    make signoff        # both sign-off runs, then the own checks and the views on the ECO's database
-    make views          # the hand-off views from the ECO's database, each loaded back by its tool
+    make synth floorplan place cts shift_hold grt route eco final
+    make signoff        # sign-off, the own checks and the views on the final database
+    make views          # the hand-off views from the final database, each loaded back by its tool
+
+`make signoff` runs `signoff run signoff/ellsworth_plt.toml` on the database that `make final` builds in
+`build/results/asap7/ellsworth_plt/base/`, then the own checks below and `make views-only` on that
+database. Make fails when any of them fails.
 
 `shift_hold` is a session of its own after the clock tree that times the scan shift mode as sign-off does
 and repairs its hold, since the flow's other stages time only the functional mode. `eco` times the routed
@@ -94,39 +113,18 @@ and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of 
 runs the stage again. Detailed routing of the full layout peaks at about 32 GB and took 79 minutes in run r2
 and 3 h 19 min in run r1, which shared the machine with other runs.
 
-The ECO runs as stages of its own. `change_synth` synthesizes the patched copy. `change_plan` compares that
-netlist with the frozen one (`eco/cones.py`) and lists the registers and cells to build. `change_place`
-builds them on the frozen final database, stitches the new flops into the scan chains, places them with
-every frozen cell locked and adds hold cells to new scan links for shift (`eco/palette_size.tcl`).
-`change_hold` times the functional mode in a session of its own and puts hold cells in front of new data
-and scan inputs (`eco/func_hold.tcl`). The detailed router sweeps the whole block in its first passes
-however few nets it routes, so `change_wires` routes the changed nets on a copy cut down to the region of
-the change, with the wires there held fixed (`eco/route_nets.tcl`). `change_check` runs the router's rule
-check on the frozen layout over the same region and requires it to read no marker (`eco/start_check.tcl`):
-the check runs in two tilings and leaves out the false markers at its tiles' edges, as sign-off does.
-`change_route` builds the new wires in the full layout and checks them there (`eco/route_merge.tcl`); every
-net of a marker that counts is routed again on a cut-down copy of the merged layout, up to three rounds,
-and a marker left after the third stops make. The flavour-swap and finishing stages then run as in the full
-flow. Each step writes its lists in an order that the database's names fix, so two runs from the same
-frozen database give the same wires. A patch that no longer applies stops make.
-
-`make signoff` signs off the frozen design (`signoff/ellsworth_plt.toml`) beside the ECO's build, on 3
-cores (`FROZEN_SIGNOFF_CORES`), then the ECO (`signoff/ellsworth_plt_eco.toml`), whose `[frozen]` table
-holds the pins, pin order, outline and placement of the frozen design. Both runs record their rows in
-`runs/signoff.csv`.
-
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
 compares them with the model.
 
 ## Own checks
 
-`make signoff` runs these after the sign-off command, on the final database and netlist; each was seen to
-fail once on a bad input (doc/checks.rst):
+`make signoff` runs these after the sign-off command, on the final database, its netlist and `rtl/`. Each
+was seen to fail once on a bad input (doc/checks.rst):
 
 - `scripts/check_floorplan.py`: outline, pin sides, macro places and the keep-out;
 - `scripts/scan_shift_sim.py`: shifts patterns through all 16 chains of the netlist in Verilator;
-- `scripts/four_state_sim.py`: an Icarus run in which no control output is unknown after reset;
+- `scripts/four_state_sim.py`: an Icarus run of the RTL in which no control output is unknown after reset;
 - `scripts/flat_timing.py`: the block is flat, with one level. The script states that there is one level
   and which netlist and module it joined, since there is no hierarchy of hardened blocks to time across;
 - `scripts/check_targets.py`: utilization (as the specification defines it, from `scripts/utilization.py`),
