@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_DIR=$(RTL_DIR) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts shift_hold grt route eco final signoff ci ci-flow clean views views-only FORCE
+.PHONY: all synth floorplan place cts shift_hold grt route eco final signoff ci ci-flow clean views views-only clock-tree power-split FORCE
 
 all: final
 
@@ -110,6 +110,31 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
+
+# ANALYSIS
+# Clock tree tables of any stage's database (TREE_ODB) for a run record, one corner a session.
+TREE_ODB ?= $(RESULTS)/4_cts.odb
+TREE_DIR ?= $(BUILD)/analysis
+TREE_SPEF ?=
+clock-tree:
+	mkdir -p $(TREE_DIR)
+	for corner in SS TT FF; do \
+		TREE_CORNER=$$corner TREE_ODB=$(abspath $(TREE_ODB)) TREE_DIR=$(abspath $(TREE_DIR)) \
+		TREE_SPEF=$(if $(TREE_SPEF),$(abspath $(subst CORNER,$$corner,$(TREE_SPEF)))) \
+			$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner || exit 1; \
+	done
+
+# Power by class and unit at TT from a database (SPLIT_ODB) and the activity that the sign-off power step
+# wrote for that database's netlist (SPLIT_ACTIVITY), with a SPEF for a routed one.
+SPLIT_ODB ?= $(RESULTS)/4_cts.odb
+SPLIT_ACTIVITY ?= $(BUILD)/signoff/ellsworth_plt/activity/activity.tcl
+SPLIT_DIR ?= $(BUILD)/analysis
+SPLIT_SPEF ?=
+power-split:
+	mkdir -p $(SPLIT_DIR)
+	SPLIT_ODB=$(abspath $(SPLIT_ODB)) SPLIT_ACTIVITY=$(abspath $(SPLIT_ACTIVITY)) SPLIT_DIR=$(abspath $(SPLIT_DIR)) \
+	SPLIT_SPEF=$(if $(SPLIT_SPEF),$(abspath $(SPLIT_SPEF))) \
+		$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/power_split.tcl RUN_LOG_NAME_STEM=power_split
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -64,7 +64,11 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/timing_report.tcl
 
 # CTS
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Sink clusters of up to 20 flops within 30 um, each on a BUFx4. The stock choice, a BUFx12 for every 10
+# flops, put 7 mW into leaf buffers that toggle every cycle (run b1). The trunk keeps BUFx12 and BUFx8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

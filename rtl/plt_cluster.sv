@@ -147,7 +147,9 @@ module plt_cluster
 
   always_ff @(posedge clk) begin
     stage_color[1] <= in_pass ? bin_color : index_query_color;
-    stage_count[1] <= bin_count;
+    if (in_pass && bin_valid) begin
+      stage_count[1] <= bin_count;
+    end
   end
 
   // STAGE SHIFT
@@ -161,10 +163,13 @@ module plt_cluster
     end
   end
 
+  // A count is read only while its stage is valid, so it moves only with a valid bin.
   always_ff @(posedge clk) begin
     for (int stage = 2; stage <= DECISION; stage++) begin
       stage_color[stage] <= stage_color[stage-1];
-      stage_count[stage] <= stage_count[stage-1];
+      if (stage_valid[stage-1]) begin
+        stage_count[stage] <= stage_count[stage-1];
+      end
     end
   end
 
@@ -193,6 +198,8 @@ module plt_cluster
   for (genvar pair = 1; pair <= PAIRS; pair++) begin : pair_unit
     plt_distance_unit u_distance (
       .clk(clk),
+      .query_load(stage_valid[1]),
+      .sum_load(stage_valid[2]),
       .query_color(stage_color[1]),
       .entry_color(stage_color[1+pair]),
       .entry_valid(1'b1),
@@ -213,16 +220,23 @@ module plt_cluster
     end
   end
 
+  // Pair results move with their bin, and a stage without a valid bin keeps its old ones.
   always_ff @(posedge clk) begin
-    pair_distance_late[PAIR_STAGE] <= pair_distance;
-    pair_above[PAIR_STAGE] <= pair_above_next;
-    pair_closer[PAIR_STAGE] <= pair_closer_next;
+    if (stage_valid[PAIR_STAGE-1]) begin
+      pair_distance_late[PAIR_STAGE] <= pair_distance;
+      pair_above[PAIR_STAGE] <= pair_above_next;
+      pair_closer[PAIR_STAGE] <= pair_closer_next;
+    end
     for (int stage = PAIR_STAGE + 1; stage <= COMPARE; stage++) begin
-      pair_distance_late[stage] <= pair_distance_late[stage-1];
+      if (stage_valid[stage-1]) begin
+        pair_distance_late[stage] <= pair_distance_late[stage-1];
+      end
     end
     for (int stage = PAIR_STAGE + 1; stage <= DECISION; stage++) begin
-      pair_above[stage] <= pair_above[stage-1];
-      pair_closer[stage] <= pair_closer[stage-1];
+      if (stage_valid[stage-1]) begin
+        pair_above[stage] <= pair_above[stage-1];
+        pair_closer[stage] <= pair_closer[stage-1];
+      end
     end
   end
 
@@ -301,17 +315,21 @@ module plt_cluster
   // WEIGHTED COLOR
   // Each color is multiplied by its count once, in two halves of the count, beside the decision.
   always_ff @(posedge clk) begin
-    for (int component = 0; component < 3; component++) begin
-      partial_low[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][4:0];
-      partial_high[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][9:5];
+    if (stage_valid[COMPARE]) begin
+      for (int component = 0; component < 3; component++) begin
+        partial_low[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][4:0];
+        partial_high[component] <= stage_color[COMPARE][8*component +: 8] * stage_count[COMPARE][9:5];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int component = 0; component < 3; component++) begin
-      stage_product[component] <= 18'(partial_low[component]) + (18'(partial_high[component]) << 5);
+    if (stage_valid[DECISION]) begin
+      for (int component = 0; component < 3; component++) begin
+        stage_product[component] <= 18'(partial_low[component]) + (18'(partial_high[component]) << 5);
+      end
+      stage_weight <= stage_count[DECISION];
     end
-    stage_weight <= stage_count[DECISION];
   end
 
   // ACCUMULATORS

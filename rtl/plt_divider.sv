@@ -27,9 +27,11 @@ module plt_divider (
   end
 
   always_ff @(posedge clk) begin
-    divisor[0] <= {count, 1'b0};
-    for (int component = 0; component < 3; component++) begin
-      remainder[0][component] <= {1'b0, sum[component], 1'b0} + 20'(count);
+    if (input_valid) begin
+      divisor[0] <= {count, 1'b0};
+      for (int component = 0; component < 3; component++) begin
+        remainder[0][component] <= {1'b0, sum[component], 1'b0} + 20'(count);
+      end
     end
   end
 
@@ -67,7 +69,9 @@ module plt_divider (
     end
 
     always_ff @(posedge clk) begin
-      quotient[step] <= next_quotient;
+      if (valid[step-1]) begin
+        quotient[step] <= next_quotient;
+      end
     end
 
     // The remainder after the last bit is not needed.
@@ -84,8 +88,10 @@ module plt_divider (
       end
 
       always_ff @(posedge clk) begin
-        divisor[step] <= divisor[step-1];
-        remainder[step] <= next_remainder;
+        if (valid[step-1]) begin
+          divisor[step] <= divisor[step-1];
+          remainder[step] <= next_remainder;
+        end
       end
     end
   end

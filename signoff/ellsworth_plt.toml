@@ -3,10 +3,15 @@ design = "design.json"
 # At 87,000 cells after the tree the layout checks take several times a small block's time.
 patience = 4
 
+# A study of an earlier stage names its database, for example -D stage=4_cts with --only power.
+[vars]
+results = "build/results/asap7/ellsworth_plt/base"
+stage = "6_final"
+
 [files]
-synth = "build/results/asap7/ellsworth_plt/base/1_2_yosys.v"
-odb = "build/results/asap7/ellsworth_plt/base/6_final.odb"
-gds = "build/results/asap7/ellsworth_plt/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
