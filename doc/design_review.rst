@@ -118,3 +118,67 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
      - A restart marker 0xFFFFFFFE goes out on ``cost_data`` first, and the block resumes only at a beat
        with ``pix_first`` and ``pix_slice_start``.
      - ``core_reset``
+
+Power recovery
+--------------
+
+The plan for release 1.2 (``runs/b1.rst``, last section) changes enables and the clock tree, so it was
+reviewed the same way, from the requirements, the specification and the plan alone. Rows P1 to P5 are the
+faults shown, with what was changed or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gating the distance units and the minimum tree puts clock gates into the cluster loop. A path from
+       the ungated broadcast register to a gated difference register, or from a gated tree stage to the
+       ungated decision, shares only the top of the tree, so about 400 ps of clock path at SS carry 5% OCV
+       on each side (about 40 ps of setup, 24 ps more hold at FF), and the enable ``query_valid`` must
+       reach 32 gates across the array 90 to 160 ps before their flops' clock. The array is busy 79% of
+       the cycles, so the saving is only about 0.37 mW.
+     - medium
+     - The array's distance units load every cycle (``query_load`` and ``sum_load`` tied high) and the
+       minimum tree is unchanged. The divider, the pair units and the bin-stage registers keep their
+       enables, about 5.2 mW with the tree.
+     - run a1 (setup and hold at SS and FF on the cluster loop, against b1)
+   * - P2
+     - The pair units compare the first colors of a pass with stages that hold no valid bin, which now
+       keep the last colors of the previous CU or of a CU dropped by a core reset. The function stays the
+       model's only if every such read is masked by an ungated valid or open bit, and the workload streams
+       each pass without gaps, so it mostly exercises steady streams.
+     - medium
+     - No change. Every held value is masked by ``history_open``, which ``start`` clears, or by the
+       stage valid bits, which are not gated.
+     - Probe: every new enable's else branch inverts the register each cycle instead of holding it; all
+       12 bench runs pass. The same bench fails all 12 runs when ``pair_above`` is inverted while valid.
+       An enable one stage late on the pair pipeline is not seen by the bench (listed in
+       ``doc/checks.rst``).
+   * - P3
+     - The tree settings were judged on TT slack and TT slew from placement estimates. Port clock arrival
+       (50 ps from the mean at every corner), setup at SS and hold at FF in both modes were not measured,
+       and earlier runs show that the estimates do not predict the port check (p3 read 77.9 ps at
+       ``cost_data[11]``). The gated flops move to other branches and shift the mean.
+     - medium
+     - The settings go through the full flow and sign-off before release.
+     - run a1 (sign-off ``clocks``, ``slack`` and the port budgets)
+   * - P4
+     - Trial x1 built 540 BUFx4 for 15,854 flops, so "clusters of at most 20 flops, each on a BUFx4" is not
+       what it built.
+     - low
+     - Recounted on x1: 296 BUFx4 drive 5,720 flops (19.3 each), the clustered nets. The leaves of the
+       small gated nets stay BUFx12 (1,284 drive 9,659 flops) and BUFx8 (74 drive 639). The plan says so.
+     - ``runs/b1.rst``
+   * - P5
+     - The saving is recomputed as 1,265 flop-clock equivalents (1.64 mW), not 1,290, and the distance
+       unit count as 1,184 flops. The leaf share leaves out the new gates' own subtrees, and clones of new
+       gates are not counted.
+     - low
+     - The estimate is corrected in ``runs/b1.rst`` and the saving is measured at the tree stage of run
+       a1.
+     - run a1

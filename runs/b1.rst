@@ -1,5 +1,5 @@
 Run b1: where release 1.1's power goes
-=====================================
+======================================
 
 Run b1 is the first build of the tree at commit 51e6fc1, which holds release 1.1's function (the
 ``STATUS`` palette size in ``rtl/``) as one design. It ran ``make signoff`` in a fresh clone with an empty
@@ -316,31 +316,33 @@ The plan that follows
 ---------------------
 
 Two measures, from the tables above. Each is judged at the clock-tree stage on the workload's activity.
+The plan was reviewed before the RTL changed (``doc/design_review.rst``, rows P1 to P5), and the list below
+is the plan after that review.
 
-#. **Tree settings.** Sink clusters of at most 20 flops within 30 um, each driven by a BUFx4, with BUFx12
-   and BUFx8 kept for the trunk (trial x1). Estimated saving 3.7 mW. Cost: 320 more BUFx4 and 640 fewer
-   BUFx12, about 30 um2 less area, insertion delay 14 ps longer at SS and the same spread.
-#. **Enables on the cluster pipelines.** Registers that load every cycle whether or not their stage holds
-   a valid item get that stage's valid as enable, so that synthesis puts them behind clock gates. The
-   function is unchanged, because no stage reads a register of a stage that held no valid item, and the
-   bench and the mutants show it.
+#. **Tree settings.** The clustered nets (the ungated register net and the large gated nets) get sink
+   clusters of at most 20 flops within 30 um, each driven by a BUFx4, with BUFx12 and BUFx8 kept for the
+   trunk (trial x1). In x1, 296 BUFx4 drive 5,720 flops (19.3 each), and the leaves of the small gated
+   nets stay BUFx12 (1,284 drive 9,659 flops). Estimated saving 3.7 mW, with the same spread and an
+   insertion delay 14 ps longer at SS. Trial x3 (BUFx8 trunk) saved 0.6 mW more but spread the SS arrival
+   over 99.6 ps, and a trial with clock gates clustered 16 at a time within 40 um spread it over 162 ps.
+#. **Enables on the clustering unit's pipelines.** Registers that load every cycle whether or not their
+   stage holds a valid bin get that stage's valid as enable, so that synthesis puts them behind clock
+   gates. No stage reads a held register without an ungated valid or open bit that masks it.
 
    - ``plt_divider``: the numerator and divisor registers load on ``input_valid``, each restoring step on
      ``valid[step-1]``. 544 flops, busy 3%.
-   - ``plt_distance_unit``: the difference registers load with the query, the distance one stage later.
-     In the array the query valid is ``query_valid``, then ``valid_pipe``. 1,216 flops, busy 79%.
-   - ``plt_minimum_tree``: each stage register loads on the valid of the stage before it, taken from the
-     array's ``valid_pipe``. 124 flops, busy 79%.
    - ``plt_cluster`` bin stages: the five pair units load on ``stage_valid[1]`` and ``stage_valid[2]``, the
      pair pipeline (``pair_distance_late``, ``pair_above``, ``pair_closer``) on the valid of the stage
      before it, the weighted color (``partial_low``, ``partial_high``) on ``stage_valid[COMPARE]``,
      ``stage_product`` and ``stage_weight`` on ``stage_valid[DECISION]``, and ``stage_count`` on the
      valid of the stage before. About 600 flops, busy 24%.
+   - The distance array and its minimum tree stay ungated (row P1). They are busy 79% of the cycles, so
+     they would save about 0.37 mW, at the cost of clock gates inside the cluster loop.
 
-   About 1,290 flops' worth of clock cycles are removed, at roughly 1.3 uW each, so the estimated saving
-   is 1.7 mW plus their share of the always-on leaf buffers, about 0.3 mW. Cost: about 25 gates and their
-   enable paths, which start at valid registers.
+   The two groups remove 544 x 0.97 + 600 x 0.76 = 984 flops' worth of clock cycles, at roughly 1.3 uW
+   each, so the estimated saving is 1.3 mW plus their share of the always-on leaf buffers, about 0.2 mW.
+   Cost: about 20 gates, whose enables start at valid registers.
 
-Together they are estimated at 5.7 mW against the 4.1 mW asked. The hold cells are not a power measure
-(0.05 mW), and sizes on paths with slack and the SRAM accesses are left for later, since the first two
-measures are expected to reach the goal.
+Together the measures are estimated at 5.2 mW against the 4.1 mW asked. The hold cells are not a power
+measure (0.05 mW), and sizes on paths with slack and the SRAM accesses are left for later, since the first
+two measures are expected to reach the goal.
