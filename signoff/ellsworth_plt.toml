@@ -127,3 +127,16 @@ sources.VSS = [
   ["M9", 144.452, 144], ["M9", 144.452, 150], ["M9", 144.452, 156], ["M9", 155.252, 144], ["M9", 155.252, 150], ["M9", 155.252, 156],
   ["M9", 198.452, 144], ["M9", 198.452, 150], ["M9", 198.452, 156],
 ]
+
+# RELEASE 1.2 GOALS
+# Release 1.1's function drew 52.438 mW on the workload at TT in run b1, 25.301 mW of it in the macro views
+# (estimates), so the block's own logic took 27.137 mW. Release 1.2 takes 4.1 mW off the total and at
+# least 15% off the block's own logic.
+[[goal]]
+figure = "power_mw"
+max = 48.4
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.066
