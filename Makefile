@@ -120,7 +120,7 @@ clock-tree:
 	mkdir -p $(TREE_DIR)
 	for corner in SS TT FF; do \
 		TREE_CORNER=$$corner TREE_ODB=$(abspath $(TREE_ODB)) TREE_DIR=$(abspath $(TREE_DIR)) \
-		TREE_SPEF=$(if $(TREE_SPEF),$(abspath $(subst CORNER,$$corner,$(TREE_SPEF)))) \
+		TREE_CORNER_SPEF=$(if $(TREE_SPEF),$(abspath $(subst CORNER,$$corner,$(TREE_SPEF)))) \
 			$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner || exit 1; \
 	done
 

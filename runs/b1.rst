@@ -19,30 +19,59 @@ at SS, TT and FF. ``scripts/gating_table.py`` pairs every clock gate with its fl
 The macro figure is the Liberty figure of the fakeram views, an estimate. The block's own logic is the
 rest, 27.3 mW, against the 27.2 mW that release 1.1 gave at sign-off (runs r1 and r4).
 
+Sign-off of b1
+--------------
+
+``make signoff`` took 128 minutes from the empty folder: synthesis 1.8, floorplan 0.4, placement 5,
+clock tree 3.4, global route 6.3, detailed route 79 (30.0 GB), finishing and the flavour swaps about 5,
+and the sign-off run with the own scripts and views about 28. Every check passed except ``record``::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 4.7226e+05, recorded as 4.8722e+05 (within 9.74e+03)
+    SIGNOFF FAIL ellsworth_plt (not signed off): 27 passed; failed: record
+
+``runs/signoff.csv`` held release 1.1's ECO figures, so the wire length of a layout built from scratch
+lies 3.1% from it. The scan shift simulation, four-state simulation, flat timing, ``check_targets`` (CU
+interval 1,674 cycles) and every view passed. Worst setup +10.2 ps at SS, worst hold +5.9 ps at FF, clock
+slew 50.3 ps at TT, port clock arrival 39.5 ps from the mean, power 52.44 mW.
+
 Power by class
 --------------
 
-.. list-table:: b1, ``4_cts.odb``, TT, workload activity
+.. list-table:: b1 at TT on the workload's activity, mW
    :header-rows: 1
 
    * - Class
-     - mW
+     - ``4_cts.odb``, placement estimate
+     - ``6_final.odb``, sign-off TT SPEF
    * - Tree buffers and inverters (their own power and the nets between them)
      - 7.74
+     - 7.65
    * - Flops' clock pins and leaf wires (switching of the nets that reach them)
      - 2.35
+     - 2.30
    * - Clock gates (447)
+     - 0.25
      - 0.25
    * - Flop internal (16,018 flops)
      - 9.91
+     - 9.90
    * - Logic
      - 7.00
-   * - Hold cells (2,525, nearly all on scan links)
+     - 6.98
+   * - Hold cells (2,525 and 2,655, nearly all on scan links)
      - 0.05
+     - 0.06
    * - Macros (Liberty, estimate)
+     - 7.27
      - 7.27
    * - Total
      - 34.58
+     - 34.40
+
+Sign-off reports 52.44 mW for the same database, of which 25.30 mW is its own macro figure
+(``macro_power_mw``), so the block's own logic is 27.14 mW there and 27.13 mW in the split. The split's
+clock classes (tree, leaf and gates, 10.20 mW) match sign-off's ``clock_power_mw`` (10.21 mW).
 
 The tree is the largest class after the flops. Its 2,503 BUFx12 take 8.29 mW with their nets, and 690 of
 them toggle every cycle and take 7.06 mW of that. They are the leaves of the ungated registers, whose
@@ -216,7 +245,7 @@ The busy share of each stage, as the duty of its valid register over the workloa
 The tree
 --------
 
-.. list-table:: Insertion delay of the 15,854 clk flops, placement estimate, ps
+.. list-table:: Insertion delay of the 15,854 clk flops on ``4_cts.odb``, placement estimate, ps
    :header-rows: 1
 
    * - Corner
@@ -243,6 +272,9 @@ The tree
      - 286.7
      - 51.4
      - 9.5 (3.7%)
+
+On the final database with sign-off's SPEF of each corner the mean and spread are 417.5 and 78.9 ps at
+SS, 307.6 and 55.6 at TT, and 245.4 and 44.2 at FF.
 
 A flop sits 11 to 14 cells below the ``clk`` pin (151, 3,635, 10,999 and 1,069 flops). The tree builder
 treats the 441 gates as macro sinks and the 4,461 ungated flops as a register net, and builds an H-tree for

@@ -19,9 +19,9 @@ read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 # A routed database is read with a SPEF of the same corner when one is given, else every stage is
 # estimated from placement with the clock wires on M5, as the tree builder saw them.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
-  read_spef $::env(TREE_SPEF)
-  set parasitics [file tail $::env(TREE_SPEF)]
+if {[info exists ::env(TREE_CORNER_SPEF)] && $::env(TREE_CORNER_SPEF) ne ""} {
+  read_spef $::env(TREE_CORNER_SPEF)
+  set parasitics [file tail $::env(TREE_CORNER_SPEF)]
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
