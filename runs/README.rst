@@ -170,6 +170,17 @@ area without macros.
      - 0 (router and sign-off deck)
      - 12,547 (sign-off)
      - `r4.rst <r4.rst>`_
+   * - b1
+     - 51e6fc1
+     - release 1.1's function built from the tree, from an empty build folder: SIGNOFF FAIL on ``record``
+       alone (wire length 3.1% from the ECO's figure), 52.44 mW
+     - +10.2 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 12,481 (sign-off)
+     - `b1.rst <b1.rst>`_, where the power goes and the plan for 1.2
 
 Releases
 --------
@@ -198,7 +209,7 @@ Each release is named by its commit.
      - SIGNOFF PASS for the frozen design and for the ECO in run r4
 
 Release 1.1 is the last signed-off release. From commit 51e6fc1 on, the tree builds release 1.1's function
-as one design from ``rtl/``, with no ECO, and no run of it has finished yet.
+as one design from ``rtl/``, with no ECO. Run b1 built it and passed every check but ``record``.
 
 The layout picture in ``runs/layout.png`` is run r4's ECO final database (release 1.1), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
