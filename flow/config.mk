@@ -34,6 +34,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 46
+# The outline is frozen as 46% starting utilization gave it for release 1.0's RTL, so that later RTL keeps
+# the pins and the die of earlier releases.
+export DIE_AREA = 0 0 214.380 164.700
+export CORE_AREA = 2.000 2.000 212.380 162.700
 export FLOORPLAN_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2
 export KEEPOUT_SIZE = 25

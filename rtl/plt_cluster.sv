@@ -198,8 +198,6 @@ module plt_cluster
   for (genvar pair = 1; pair <= PAIRS; pair++) begin : pair_unit
     plt_distance_unit u_distance (
       .clk(clk),
-      .query_load(stage_valid[1]),
-      .sum_load(stage_valid[2]),
       .query_color(stage_color[1]),
       .entry_color(stage_color[1+pair]),
       .entry_valid(1'b1),

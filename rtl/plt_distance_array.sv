@@ -20,13 +20,9 @@ module plt_distance_array #(
   logic [LATENCY-1:0] valid_pipe;
 
   // DISTANCE UNITS
-  // The units load every cycle, so that they stay on the same clock leaves as the broadcast and the
-  // decision registers of the cluster loop.
   for (genvar lane = 0; lane < LANES; lane++) begin : unit
     plt_distance_unit u_distance (
       .clk(clk),
-      .query_load(1'b1),
-      .sum_load(1'b1),
       .query_color(query_color),
       .entry_color(table_color[lane]),
       .entry_valid(table_valid[lane]),

@@ -1,8 +1,6 @@
 // Sum of absolute differences between a query color and one entry, two pipeline stages.
 module plt_distance_unit (
   input  logic clk,
-  input  logic query_load,  // a query in this cycle
-  input  logic sum_load,    // a query in the cycle before
   input  logic [23:0] query_color,
   input  logic [23:0] entry_color,
   input  logic entry_valid,
@@ -23,10 +21,8 @@ module plt_distance_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (query_load) begin
-      difference_late <= difference;
-      entry_present <= entry_valid;
-    end
+    difference_late <= difference;
+    entry_present <= entry_valid;
   end
 
   // SUM
@@ -36,12 +32,10 @@ module plt_distance_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (sum_load) begin
-      if (entry_present) begin
-        distance <= 10'(magnitude[0]) + 10'(magnitude[1]) + 10'(magnitude[2]) + 10'(difference_late[0][8]) + 10'(difference_late[1][8]) + 10'(difference_late[2][8]);
-      end else begin
-        distance <= DISTANCE_EMPTY;
-      end
+    if (entry_present) begin
+      distance <= 10'(magnitude[0]) + 10'(magnitude[1]) + 10'(magnitude[2]) + 10'(difference_late[0][8]) + 10'(difference_late[1][8]) + 10'(difference_late[2][8]);
+    end else begin
+      distance <= DISTANCE_EMPTY;
     end
   end
 

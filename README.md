@@ -113,6 +113,14 @@ and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of 
 runs the stage again. Detailed routing of the full layout peaks at about 32 GB and took 79 minutes in run r2
 and 3 h 19 min in run r1, which shared the machine with other runs.
 
+Three analysis targets read any stage's database and write tables for a run record under
+`build/analysis/`. They are not checks. `make clock-tree TREE_ODB=...` walks the `clk` tree at SS, TT and
+FF (levels, tree cells, insertion delay and spread, the gates' own delay), with `TREE_SPEF=.../CORNER.spef`
+for a routed database. `make power-split SPLIT_ODB=... SPLIT_ACTIVITY=...` splits the TT power by class
+and unit, with the activity that the sign-off power step writes for that database's netlist
+(`signoff run ... --only power -D stage=4_cts` writes it for the tree stage, then stops because no net is
+routed). `scripts/gating_table.py NETLIST ACTIVITY` lists each clock gate with its flops and enable duty.
+
 The bench can also be run on its own through `signoff run signoff/ellsworth_plt.toml --only bench`. The
 vectors are regenerated with `python3 model/gen_cases.py`, and `python3 model/plt_model.py --check`
 compares them with the model.
