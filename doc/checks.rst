@@ -202,13 +202,15 @@ bench and its cases check the field.
 Held registers
 --------------
 
-The clustering unit's pipeline registers that load only with a valid bin (divider, pair units, pair
-pipeline, weighted color, bin counts) must never be read while they hold. A probe in a scratch copy of the
-tree replaced every new hold with an inversion of the register each cycle, and all 12 bench runs passed,
+The clustering unit's pipeline registers that load only with a valid bin (divider, pair pipeline, weighted
+color, bin counts) must never be read while they hold. A probe in a scratch copy of the tree replaced every
+new hold with an inversion of the register each cycle, and all 12 bench runs passed,
 with the CU interval at 1,674 cycles. The same bench fails all 12 runs when ``pair_above`` is inverted
 while its stage is valid, so it sees the pair pipeline. An enable one stage late on the pair pipeline
 (``stage_valid[PAIR_STAGE]`` for ``stage_valid[PAIR_STAGE-1]``) passed all 12 runs. Within a pass the bins
 arrive without gaps, so the two enables differ only at the first and last bin, where the held value is
 either masked or equal, and the bench cannot tell them apart. This is listed as a weakness of the bench.
-The probe is not part of the tree.
+The probe ran on run a1's RTL, in which the pair units held too. They load every cycle since commit
+72c9f4c, so the probe covered more held registers than the tree now has, and it was not run again. The
+probe is not part of the tree.
 

@@ -144,8 +144,8 @@ faults shown, with what was changed or run.
        the cycles, so the saving is only about 0.37 mW.
      - medium
      - The array's distance units load every cycle (``query_load`` and ``sum_load`` tied high) and the
-       minimum tree is unchanged. The divider, the pair units and the bin-stage registers keep their
-       enables, about 5.2 mW with the tree.
+       minimum tree is unchanged. The divider and the bin-stage registers keep their enables, about 5.2 mW
+       with the tree. The pair units later lost theirs too (run a1).
      - run a1 (setup and hold at SS and FF on the cluster loop, against b1)
    * - P2
      - The pair units compare the first colors of a pass with stages that hold no valid bin, which now

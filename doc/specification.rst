@@ -242,10 +242,11 @@ the register tree. Synthesis inserts integrated clock gates (``ICGx1``) on every
 enable, and their test enable is tied to ``scan_en``.
 
 Most of a flop's power is its clock, so a register that only a valid stage reads loads only with that
-stage's valid. In the clustering unit this covers the divider steps, the pair units and the pair pipeline
-beside the minimum tree, the weighted color and the bin counts. The distance array and its minimum tree
-load every cycle, because they are busy most of the time and sit inside the clustering loop, where a clock
-gate would put the loop's registers on separate branches of the tree.
+stage's valid. In the clustering unit this covers the divider steps, the pair pipeline beside the minimum
+tree, the weighted color and the bin counts. The distance array, its minimum tree and the pair units load
+every cycle. The array and the tree are busy most of the time and sit inside the clustering loop, where a
+clock gate would put the loop's registers on separate branches of the tree. The pair units share the
+array's distance unit, and load ports on that module cost 3,456 cells after synthesis (run a1).
 
 The tree builder groups the flops of each large clock net in clusters of at most 20 within 30 um, each
 driven by a BUFx4, and keeps BUFx12 and BUFx8 for the trunk (``flow/config.mk``). The stock choice, a

@@ -181,6 +181,16 @@ area without macros.
      - 0 (router and sign-off deck)
      - 12,481 (sign-off)
      - `b1.rst <b1.rst>`_, where the power goes and the plan for 1.2
+   * - a1
+     - 1cf0ec0, a2864e0
+     - detailed route, stopped in its third pass: die grown to 216.00 x 166.32 um with the pins inside it
+     - +1.6 (tree stage, estimate)
+     - 0
+     - +9.8 (tree stage, estimate)
+     - 0
+     - 1,801 (router, second pass)
+     - 74,193 cells after synthesis
+     - `a1.rst <a1.rst>`_, 29.50 mW at the tree stage against b1's 34.58
 
 Releases
 --------

@@ -78,8 +78,42 @@ Three trials on a1's placement tried to bring the spread back, and none changed 
 - x6 and x7 added ``-delay_buffer_derate 0.5`` and ``0.0``. The tree builder still inserted the same 181
   delay buffers, and the tree was the same.
 
-Routing
--------
+Routing, and why a1 stopped
+---------------------------
 
 The first detailed route was killed by the kernel at 50% of its first pass (24.7 GB), since run b1's
-sign-off was running beside it. It was started again alone.
+sign-off was running beside it. It was started again alone, and stopped in its third pass when CI at
+commit 5c7748c failed ``scripts/check_floorplan.py`` on the placed database::
+
+    note: starting utilization 46.3% (target 46%)
+    note: die 216.00 x 166.32 um, 1.299:1
+    FAIL: pin apb_addr[0] is on the inside edge, not north
+    floorplan: 7 passed, 1 failed
+
+``flow/die.tcl`` sizes the die from the synthesized area unless the configuration gives it, and a1's
+synthesis had grown from 70,313 to 74,193 cells (starting area 15,485 to 15,887 um2). The pins come from
+``flow/pins.txt`` at release 1.1's places, so the larger die left all 327 inside its edge. Release 1.2 must
+keep 1.1's outline, so ``flow/config.mk`` now gives ``DIE_AREA`` and ``CORE_AREA`` as 1.1's.
+
+Four syntheses in scratch copies found the growth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cells after synthesis
+   * - b1 (release 1.1's RTL)
+     - 70,313
+   * - divider enables alone
+     - 70,664
+   * - load ports on ``plt_distance_unit``, tied high everywhere (no change of function)
+     - 73,769
+   * - a1
+     - 74,193
+   * - a1 without the load ports (the divider and bin-stage enables kept)
+     - 70,374
+
+The growth comes from the ports themselves, not from the enables, so ``plt_distance_unit`` and
+``plt_distance_array`` went back to release 1.1's form and the pair units load every cycle again (commit
+72c9f4c). That gives up the pair units' 190 flops at a 24% busy share, about 0.2 mW. Run a2 builds that
+tree.
