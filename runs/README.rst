@@ -191,6 +191,16 @@ area without macros.
      - 1,801 (router, second pass)
      - 74,193 cells after synthesis
      - `a1.rst <a1.rst>`_, 29.50 mW at the tree stage against b1's 34.58
+   * - a2
+     - 72c9f4c
+     - detailed route and sign-off with ``--record`` (figures in ``a2.rst`` as they come)
+     - -13.6 (tree stage, estimate)
+     - -41.4
+     - +6.7 (tree stage, estimate)
+     - 0
+     -
+     - 70,374 cells after synthesis
+     - `a2.rst <a2.rst>`_, 28.58 mW at the tree stage
 
 Releases
 --------

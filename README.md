@@ -22,11 +22,20 @@ Each release is named by its commit and is rebuilt from a clone of that commit w
 Release 1.1 at commit e2406a9 is the last signed-off release. In run r4 the frozen design gave SIGNOFF
 PASS (29 passed) and the ECO SIGNOFF PASS (30 passed), and every own script and view passed.
 
-The tree at head holds release 1.1's function, with the `STATUS` palette size in `rtl/`, and builds it
-as one design from the tree, with one sign-off configuration. Head is **not signed off**. Its first full
-`make signoff` is running and has no result yet. Release 1.2 is planned as a rebuild of the same function
-that recovers power in the clock network and registers, with the same pins and outline, and is work in
-progress.
+The tree at head holds release 1.1's function, with the `STATUS` palette size in `rtl/`, built as one
+design with one sign-off configuration, and the first changes of release 1.2, which recovers power in the
+clock network and the registers with the same pins and outline. Head is **not signed off**, and release
+1.2 is not named.
+
+| Release 1.2 goal | Value | Run b1 (1.1's function from the tree) | Run a2 (head) |
+|---|---|---|---|
+| `power_mw` | at most 48.4 mW | 52.44 mW | not measured yet (tree stage estimate 28.58 mW against b1's 34.58 on the same method) |
+| Block's own logic, `power_mw - macro_power_mw` | at most 23.066 mW, 85% of run b1 | 27.14 mW | not measured yet (tree stage 21.31 mW against 27.31) |
+
+Run b1 passed every sign-off check but `record`. Run a2's layout and sign-off are not finished, and the
+release check of 1.2 (`make signoff` at one commit in a fresh clone) has not run. Run a2's tree stage
+showed -13.6 ps of setup slack on placement estimates, on the `cost_ready` path to a clock gate that
+limited release 1.1 too.
 
 Runs are described in [runs/README.rst](runs/README.rst), and chip integration in
 [doc/integration.rst](doc/integration.rst).
