@@ -193,14 +193,15 @@ area without macros.
      - `a1.rst <a1.rst>`_, 29.50 mW at the tree stage against b1's 34.58
    * - a2
      - 72c9f4c
-     - detailed route and sign-off with ``--record`` (figures in ``a2.rst`` as they come)
-     - -13.6 (tree stage, estimate)
-     - -41.4
-     - +6.7 (tree stage, estimate)
+     - GDS and sign-off with ``--record``: SIGNOFF FAIL on ``electrical`` alone (10 pins at 0.3275 ns
+       of slew at SS), goals met at 46.46 mW
+     - +11.8 (sign-off, SS)
      - 0
-     -
-     - 70,374 cells after synthesis
-     - `a2.rst <a2.rst>`_, 28.58 mW at the tree stage
+     - +4.2 (sign-off, FF, shift)
+     - 0
+     - 0 (router and sign-off deck)
+     - 12,400 (sign-off)
+     - `a2.rst <a2.rst>`_, own logic 21.16 mW against b1's 27.14
 
 Releases
 --------

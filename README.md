@@ -29,13 +29,14 @@ clock network and the registers with the same pins and outline. Head is **not si
 
 | Release 1.2 goal | Value | Run b1 (1.1's function from the tree) | Run a2 (head) |
 |---|---|---|---|
-| `power_mw` | at most 48.4 mW | 52.44 mW | not measured yet (tree stage estimate 28.58 mW against b1's 34.58 on the same method) |
-| Block's own logic, `power_mw - macro_power_mw` | at most 23.066 mW, 85% of run b1 | 27.14 mW | not measured yet (tree stage 21.31 mW against 27.31) |
+| `power_mw` | at most 48.4 mW | 52.44 mW | 46.46 mW |
+| Block's own logic, `power_mw - macro_power_mw` | at most 23.066 mW, 85% of run b1 | 27.14 mW | 21.16 mW (78.0%) |
 
-Run b1 passed every sign-off check but `record`. Run a2's layout and sign-off are not finished, and the
-release check of 1.2 (`make signoff` at one commit in a fresh clone) has not run. Run a2's tree stage
-showed -13.6 ps of setup slack on placement estimates, on the `cost_ready` path to a clock gate that
-limited release 1.1 too.
+Run b1 passed every sign-off check but `record`. Run a2 built head's tree from an empty folder and met
+both goals, with setup +11.8 ps at SS and hold +4.2 ps at FF, but failed `electrical`: ten pins at SS
+reach 0.3275 ns of slew against 0.32 ns, on placement buffers (`signoff/pending`). The release check of
+1.2 (`make signoff` at one commit in a fresh clone) has not run. The targets table below stays release
+1.1's until it does.
 
 Runs are described in [runs/README.rst](runs/README.rst), and chip integration in
 [doc/integration.rst](doc/integration.rst).
