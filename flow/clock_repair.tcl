@@ -77,7 +77,7 @@ set_max_fanout 64 [current_design]
 # the scan links with 8,000 cells where buffers alone took 12,700 and still left 70 ps.
 unset_dont_use [get_lib_cells */HB*xp67*]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -66,6 +66,9 @@ export PIN_FILE = $(PROJECT_DIR)/flow/pins.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placement_checks.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/timing_report.tcl
+# Repair keeps slew 10% under the limit. A placement buffer's routed net gave 2.3% more slew at SS than
+# the global-route estimate that repair had passed (run a2).
+export SLEW_MARGIN = 10
 
 # CTS
 # Sink clusters of up to 20 flops within 30 um, each on a BUFx4. The stock choice, a BUFx12 for every 10
