@@ -463,6 +463,54 @@ def escape_heavy_picture(rng):
     return pixels
 
 
+# CROWDED COLOR SETS
+# Sets of 256 colors whose values share few bits, as screen content often has. The last one agrees in two
+# 10-bit hash functions of the color, which would put every color into one bucket of a hashed table.
+
+def grid_colors():
+    return [join_color(red, green, 0) for red in range(0, 256, 16) for green in range(0, 256, 16)]
+
+
+def web_safe_colors(rng):
+    levels = range(0, 256, 51)
+    safe = [join_color(red, green, blue) for red in levels for green in levels for blue in levels]
+    return safe + distinct_colors(rng, 40, avoid=safe)
+
+
+def one_bucket_colors(rng):
+    chosen = []
+    while len(chosen) < 256:
+        red = rng.randrange(256)
+        green = rng.randrange(256)
+        swapped = ((red & 0x0F) << 4) | (red >> 4)
+        rotated = ((green << 2) & 0xFF) | (green >> 6)
+        blue = 0x5A ^ swapped ^ rotated
+        color = join_color(red, green, blue)
+        if (red ^ green ^ blue) & 0x3 == 1 and color not in chosen:
+            chosen.append(color)
+    return chosen
+
+
+def strip_picture(rng, colors):
+    require(len(set(colors)) == 256, "256 distinct colors for strips")
+    strips = []
+    for top in range(0, 32, 4):
+        for left in range(0, 32, 4):
+            upright = rng.random() < 0.5
+            for step in range(4):
+                if upright:
+                    strips.append([(left + step, top + row) for row in range(4)])
+                else:
+                    strips.append([(left + column, top + step) for column in range(4)])
+    shuffled = list(colors)
+    rng.shuffle(shuffled)
+    pixels = [None] * 1024
+    for color, strip in zip(shuffled, strips):
+        for x, y in strip:
+            place(pixels, 32, x, y, color)
+    return pixels
+
+
 # RUNS
 
 def basic_run():
@@ -546,6 +594,17 @@ def workload_run():
         result = case.cu(escape_heavy_picture(rng), qp=30, measure=True)
         require(result.vertical and result.escapes == 960 and len(result.palette) == 32, "escape-heavy CU")
         case.cu(random_uses_picture(rng), qp=30, measure=True)
+    crowded = [
+        ("a red and green grid (R and G in 0, 16, ..., 240, B 0)", lambda: grid_colors()),
+        ("the 216 web-safe colors and 40 random colors", lambda: web_safe_colors(rng)),
+        ("256 colors of one bucket of two hash functions ((R xor G xor B) bits 1:0 equal 1, and "
+         "{R[3:0], R[7:4]} xor {G[5:0], G[7:6]} xor B equal 0x5A)", lambda: one_bucket_colors(rng)),
+    ]
+    for text, make in crowded:
+        case.note(f"two 32x32 CUs of {text}, each color on one 4x1 or 1x4 strip, strips in random order")
+        for _ in range(2):
+            result = case.cu(strip_picture(rng, make()), qp=30, measure=True)
+            require(len(result.palette) == 32, f"workload {text} opens 32 entries")
     case.note("every CU after the warm-up has the measure bit on its opening beat, with no idle "
               "cycle between beats, and default settings throughout")
     case.drain()
