@@ -43,6 +43,10 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SETTLE_CYCLES = 64
 FULL_MASK = 0xFFFF_FFFF
 
+# The bench waits until the given number of clk cycles have passed since it saw the last opening beat taken.
+# The model ignores the operation, since a CU's settings are those held when its opening beat was taken.
+OP_AFTER_OPEN = 0x0D
+
 # A STATUS read in flight has bit 112 set. Its records, busy and palette size fields depend on timing, so the
 # bench compares only the zero bits and checks the records field against the trailers it saw and the palette
 # size against the record that the field counts.
@@ -151,14 +155,20 @@ class Case:
         self.words.append((OP_APB_READ << 120) | READ_IN_FLIGHT | (IN_FLIGHT_MASK << 64) | (ADDRESS_STATUS << 32)
                           | data)
 
-    def program(self, **values):
+    def set(self, **values):
         for name, value in values.items():
             if name == "run_cost":
                 index, above, escape = value
                 value = (escape << 16) | (above << 8) | index
             if self.write(REGISTER_FIELDS[name], value):
                 raise ValueError(f"{self.title}: {name} = {value} refused")
+
+    def program(self, **values):
+        self.set(**values)
         self.idle(SETTLE_CYCLES)
+
+    def after_open(self, cycles):
+        self.words.append((OP_AFTER_OPEN << 120) | cycles)
 
     def idle(self, cycles):
         self.words.append((OP_IDLE << 120) | cycles)
@@ -959,6 +969,88 @@ def core_reset_run():
     return case
 
 
+def clusters_picture(rng, width, centers, spread):
+    pixels = (centers * (width * width // len(centers) + 1))[:width * width]
+    rng.shuffle(pixels)
+    noisy = []
+    for color in pixels:
+        components = [clamp(component + rng.randint(-spread, spread)) for component in split_color(color)]
+        noisy.append(join_color(*components))
+    return noisy
+
+
+def window_round(case, ahead, picture, delay, values=None, qp=30, hold=0):
+    case.cu(ahead, qp=qp)
+    if hold:
+        case.ec_hold(hold)
+    kept_settings = case.block.registers
+    predictor = list(case.block.predictor)
+    case.cu(picture, qp=qp, beats=range(1))
+    case.after_open(delay)
+    if values is None:
+        case.apb_reset(6)
+    else:
+        case.set(**values)
+    case.cu(picture, qp=qp, beats=range(1, len(picture) // 4))
+    case.idle(SETTLE_CYCLES)
+
+    # The write must change the record, or the following CU's predictor in use
+    size32 = len(picture) == 1024
+    kept = encode_cu(picture, CuTag(size32, qp, False, settings=kept_settings), predictor)
+    taken = encode_cu(picture, CuTag(size32, qp, False, settings=case.block.registers), predictor)
+    require(kept.beats != taken.beats or len(kept.predictor) != len(taken.predictor), "write seen in the record")
+
+
+def window_rounds(case, rng):
+    require(case.block.registers == DEFAULT_SETTINGS, "window rounds start from the reset values")
+
+    def ahead():
+        return distinct_colors(rng, 256)
+
+    def clusters():
+        return clusters_picture(rng, 16, rng.sample(lattice_colors(30), 24), 3)
+
+    case.note("rounds in which a register write or an APB_RESET meets an opening beat that waits. Each round "
+              "is a CU ahead of 256 distinct colors (one pixel each, 16x16 unless said otherwise), then a 16x16 "
+              "CU of 24 lattice colors with noise of up to 3 per component. Its opening beat is taken at once "
+              "and waits 600 to 800 cycles for the histogram, and the APB write or APB_RESET starts the given "
+              "number of clk cycles after that beat was taken. The round ends with its last beat and 64 idle "
+              "cycles. The CU keeps the settings held when its opening beat was taken")
+    case.note("CLUSTER_LIMIT 300, 24, 300, 24 and 300 written 112, 0, 250, 400 and 500 cycles after the opening "
+              "beat (24 entries at limit 24, 2 to 4 at limit 300)")
+    for number, delay in enumerate((112, 0, 250, 400, 500)):
+        window_round(case, ahead(), clusters(), delay, {"cluster_limit": 300 if number % 2 == 0 else 24})
+    case.note("the same with a 32x32 CU ahead: CLUSTER_LIMIT 24 after 300 cycles, 300 after 450 cycles")
+    window_round(case, random_uses_picture(rng), clusters(), 300, {"cluster_limit": 24})
+    window_round(case, random_uses_picture(rng), clusters(), 450, {"cluster_limit": 300})
+    case.note("an EC_HOLD of 4000 cycles set after the CU ahead, so that the opening beat waits about 4,200 "
+              "cycles behind a full pipeline, and CLUSTER_LIMIT 24 after 1500 cycles")
+    window_round(case, ahead(), clusters(), 1500, {"cluster_limit": 24}, hold=4000)
+    case.note("ESCAPE_LIMIT 2 and 48 after 50 and 450 cycles (the noise becomes escapes at 2)")
+    window_round(case, ahead(), clusters(), 50, {"escape_limit": 2})
+    window_round(case, ahead(), clusters(), 450, {"escape_limit": 48})
+    case.note("PALETTE_MAX 4 and 32 after 150 and 350 cycles")
+    window_round(case, ahead(), clusters(), 150, {"palette_max": 4})
+    window_round(case, ahead(), clusters(), 350, {"palette_max": 32})
+    case.note("PRED_SIZE 32 and 64 after 200 and 500 cycles, seen in the predictor size of the next header")
+    window_round(case, ahead(), clusters(), 200, {"pred_size": 32})
+    window_round(case, ahead(), clusters(), 500, {"pred_size": 64})
+    case.note("RUN_COST (index 1, above 20, escape 60) and (7, 2, 24) after 100 and 300 cycles")
+    window_round(case, ahead(), clusters(), 100, {"run_cost": (1, 20, 60)})
+    window_round(case, ahead(), clusters(), 300, {"run_cost": (7, 2, 24)})
+    case.note("CLUSTER_LIMIT 60, ESCAPE_LIMIT 10 and PALETTE_MAX 8 written one after another from 30 cycles")
+    window_round(case, ahead(), clusters(), 30, {"cluster_limit": 60, "escape_limit": 10, "palette_max": 8})
+    case.note("APB_RESET of 6 cycles after 0, 250 and 450 cycles, the last two after those three values are "
+              "written again with 64 idle cycles")
+    for delay in (0, 250, 450):
+        if delay:
+            case.program(cluster_limit=60, escape_limit=10, palette_max=8)
+        window_round(case, ahead(), clusters(), delay)
+    case.note("a last CU ahead, a drain")
+    case.cu(ahead(), qp=30)
+    case.drain()
+
+
 def apb_reset_run():
     case = Case("apb_reset")
     rng = random.Random(808)
@@ -1019,6 +1111,8 @@ def apb_reset_run():
     case.drain()
     for address in (ADDRESS_PALETTE_MAX, ADDRESS_ESCAPE_LIMIT, ADDRESS_STATUS, ADDRESS_ERRORS):
         case.read(address)
+
+    window_rounds(case, random.Random(1111))
     return case
 
 

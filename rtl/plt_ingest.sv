@@ -45,6 +45,9 @@ module plt_ingest
   logic pin_valid;
   logic [BEAT_BITS-1:0] pin_beat;
   logic [1:0][BEAT_BITS-1:0] skid_beat;
+  settings_t pin_settings;
+  settings_t skid_settings;
+  logic skid_settings_load;
   logic skid_head;
   logic [1:0] skid_count;
   logic skid_push;
@@ -59,6 +62,7 @@ module plt_ingest
   logic front_slice;
   logic [5:0] front_qp;
   logic [95:0] front_data;
+  settings_t front_settings;
 
   logic synced;
   logic restart_pending;
@@ -105,6 +109,13 @@ module plt_ingest
     pin_beat <= {pix_first, pix_cu_size, pix_slice_start, pix_qp, pix_data};
   end
 
+  // Settings of the transfer cycle, which become the CU's settings if this beat opens one
+  always_ff @(posedge clk) begin
+    if (pix_ready) begin
+      pin_settings <= settings;
+    end
+  end
+
   // SKID BUFFER
   // The beat in the pin register is used directly when the buffer is empty. Ready is granted
   // only while at most one beat is held after this cycle, which covers the beat that a
@@ -116,6 +127,7 @@ module plt_ingest
   assign front_slice = front_beat[102];
   assign front_qp = front_beat[101:96];
   assign front_data = front_beat[95:0];
+  assign front_settings = (skid_count != 2'd0) ? skid_settings : pin_settings;
 
   assign skid_pop = (drop | accept) & (skid_count != 2'd0);
   assign skid_push = pin_valid & !((drop | accept) & (skid_count == 2'd0));
@@ -139,6 +151,17 @@ module plt_ingest
   always_ff @(posedge clk) begin
     if (pin_valid) begin
       skid_beat[skid_head ^ skid_count[0]] <= pin_beat;
+    end
+  end
+
+  // One settings copy serves both entries, because at most one held beat can still open a CU.
+  // The copy is kept while a held beat waits to open, since the beat behind it belongs to that CU.
+  // Beats are dropped only straight from the pin register, so drops need no term here.
+  assign skid_settings_load = pin_valid & ((skid_count == 2'd0) | in_cu);
+
+  always_ff @(posedge clk) begin
+    if (skid_settings_load) begin
+      skid_settings <= pin_settings;
     end
   end
 
@@ -221,7 +244,7 @@ module plt_ingest
   always_ff @(posedge clk) begin
     if (front_valid & !in_cu) begin
       open_tag <= '{front_size, front_qp, front_slice, !front_first, restart_pending, 1'b0,
-                    sequence_count, open_buffer, open_rotation, settings};
+                    sequence_count, open_buffer, open_rotation, front_settings};
     end
   end
 

@@ -21,6 +21,7 @@ module ellsworth_plt_tb;
   localparam logic [7:0] OP_CORE_RESET_HOLD = 8'h0A;
   localparam logic [7:0] OP_CORE_RESET_RELEASE = 8'h0B;
   localparam logic [7:0] OP_READ_CORE_RESET = 8'h0C;
+  localparam logic [7:0] OP_AFTER_OPEN = 8'h0D;
 
   // LIMITS
   localparam int STIMULUS_DEPTH = 1 << 17;
@@ -170,6 +171,7 @@ module ellsworth_plt_tb;
   int measure_count = 0;
   bit cu_measured [0:MEASURE_DEPTH-1];
   int cus_framed = 0;
+  longint open_cycle = 0;
   longint header_cycle [0:MEASURE_DEPTH-1];
   int header_count = 0;
   bit beat_presented = 1'b0;
@@ -384,7 +386,7 @@ module ellsworth_plt_tb;
         segment_count = segment_count + 1;
       end
       if ($isunknown(stimulus[line]) || stimulus[line][127:120] == 8'h00
-          || stimulus[line][127:120] > OP_READ_CORE_RESET) begin
+          || stimulus[line][127:120] > OP_AFTER_OPEN) begin
         fail("case_files", $sformatf("stimulus line %0d holds %h", line + 1, stimulus[line]));
       end
     end
@@ -734,6 +736,7 @@ module ellsworth_plt_tb;
         cu_measured[cus_framed] = measure;
       end
       cus_framed = cus_framed + 1;
+      open_cycle = cycle;
       cu_open = 1'b1;
       waiting_for_start = 1'b0;
       beats_left = size32 ? 256 : 64;
@@ -1071,6 +1074,11 @@ module ellsworth_plt_tb;
           play_apb(line, 1'b0, 1'b1);
           repeat (int'(stimulus[line][111:96])) @(negedge clk);
           release_core_reset(line + 1);
+        end
+        OP_AFTER_OPEN: begin
+          while (cycle < open_cycle + cycles) begin
+            @(negedge clk);
+          end
         end
         default: begin
           fail("case_files", $sformatf("stimulus line %0d has operation %h", line + 1, operation));
