@@ -1,5 +1,6 @@
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 from plt_model import (
@@ -24,6 +25,9 @@ from plt_model import (
     OP_EC_HOLD,
     OP_IDLE,
     OP_READ_CORE_RESET,
+    OP_READ_RESET_PULSE,
+    OP_WRITE_CORE_RESET,
+    READ_EITHER_OUTCOME,
     Block,
     CuTag,
     cluster_pass_one,
@@ -53,9 +57,10 @@ IN_FLIGHT_MASK = 0xFF80_0000
 SNAPSHOT_HOLDS = (4, 8, 12, 16, 20, 24)
 
 # A status read sampled at the first register clock edge after a core reset ends is refused, and one sampled
-# at the sixth edge or later is answered. The first access after a release meets the first edge and every
-# access takes two edges, so a status read may be the first access, the fourth or a later one, or follow
-# these idle cycles (six pclk cycles).
+# at the sixth edge or later is answered when the reset lasted ten cycles or more. The first access after a
+# release meets the first edge and every access takes two edges, so a status read may be the first access,
+# the fourth or a later one, or follow these idle cycles (six pclk cycles). After a shorter reset pulse the
+# runs wait 100 cycles and send a CU before the next status read.
 RELEASE_CYCLES = 30
 
 # EC_HOLD cycles of the predictor contention pairs, counted from the drain before each pair
@@ -198,6 +203,40 @@ class Case:
         data, slverr = block.apb_read(address)
         block.release_core()
         self.words.append((OP_READ_CORE_RESET << 120) | (cycles << 96) | (FULL_MASK << 64) | (int(slverr) << 44)
+                          | (address << 32) | data)
+        self.settling = False
+        self.accesses_since_release = 0
+
+    # The core reset falls offset_ps from the register clock edge that ends the write and is held.
+    def write_core_reset(self, address, data, offset_ps):
+        require(-0x8000 <= offset_ps < 0x8000, "reset offset")
+        self.count_access()
+        slverr = self.block.apb_write(address, data)
+        require(not slverr, "write across a core reset is taken")
+        self.words.append((OP_WRITE_CORE_RESET << 120) | ((offset_ps & 0xFFFF) << 48) | (address << 32) | data)
+        self.block.core_reset()
+        self.block.in_reset = True
+
+    # A core reset pulse of length_ps falls offset_ps after the anchor edge of a status read (0: the edge that
+    # samples the setup phase, 1: the edge that ends the first access cycle) and clk_edges rising clk edges.
+    # With either, the read may complete normally with the values from before the pulse.
+    def read_reset_pulse(self, address, anchor, clk_edges, offset_ps, length_ps, either):
+        block = self.block
+        require(-0x8000 <= offset_ps < 0x8000 and 0 < length_ps < 0x10000 and 0 <= clk_edges < 8, "pulse timing")
+        self.count_access(True)
+        flags = 0
+        if either:
+            require(not block.in_reset and not block.outstanding, "read before the pulse after a drain")
+            data, slverr = block.apb_read(address)
+            require(not slverr, "read before the pulse answers")
+            flags = READ_EITHER_OUTCOME
+        block.core_reset()
+        block.in_reset = True
+        if not either:
+            data, slverr = block.apb_read(address)
+        block.release_core()
+        self.words.append((OP_READ_RESET_PULSE << 120) | (anchor << 116) | (clk_edges << 113) | (length_ps << 96)
+                          | (FULL_MASK << 64) | ((offset_ps & 0xFFFF) << 48) | flags | (int(slverr) << 44)
                           | (address << 32) | data)
         self.settling = False
         self.accesses_since_release = 0
@@ -955,6 +994,76 @@ def core_reset_run():
     case.cu(text_picture(rng, 16, white, [ink], 8), qp=20, slice_start=True)
     case.drain()
     require(case.read(ADDRESS_STATUS) == (2 << 17) | 1, "STATUS after the read in reset")
+    case.read(ADDRESS_ERRORS)
+
+    spread = distinct_colors(rng, 64, 20, 235)
+    spread_picture = shuffled_uses(rng, spread, 4)
+    require(len(preview(spread_picture, replace(DEFAULT_SETTINGS, cluster_limit=764)).palette) == 1, "limit 764")
+    require(len(preview(spread_picture, replace(DEFAULT_SETTINGS, cluster_limit=3)).palette) == 32, "limit 3")
+    groups = []
+    for base in lattice_colors(40, (0, 120))[1:5]:
+        red, green, blue = split_color(base)
+        groups += [base, join_color(red + 2, green, blue), join_color(red, green + 3, blue),
+                   join_color(red, green, blue + 4)]
+    group_picture = shuffled_uses(rng, groups, 16)
+    for limit, palette_max, count in ((0, 32, 16), (24, 32, 4), (24, 3, 3)):
+        settings = replace(DEFAULT_SETTINGS, cluster_limit=limit, palette_max=palette_max)
+        require(len(preview(group_picture, settings).palette) == count, "group picture palette")
+
+    case.note("segments 6 to 8: three rounds of a register write during which rst_n falls, 11 ns before, "
+              "2.5 ns before and 1.5 ns after the register clock edge that ends the write (the reset is then "
+              "held), a second write to the same register 40 cycles into the reset, 125 idle cycles and the "
+              "release with a slice-start 16x16 CU waiting. The CU must take the second value: CLUSTER_LIMIT 3 "
+              "then 764 on 64 spread colors (K = 1, not 32), CLUSTER_LIMIT 0 then 24 on four groups of four near "
+              "colors (K = 4, not 16), and PALETTE_MAX 3 then 32 on the groups (K = 4, not 3)")
+    rounds = ((ADDRESS_CLUSTER_LIMIT, 3, 764, -11000, spread_picture, 1),
+              (ADDRESS_CLUSTER_LIMIT, 0, 24, -2500, group_picture, 4),
+              (ADDRESS_PALETTE_MAX, 3, 32, 1500, group_picture, 4))
+    for address, early, late, offset, picture, count in rounds:
+        case.write_core_reset(address, early, offset)
+        case.write(address, late)
+        case.idle(125)
+        case.core_reset_release()
+        result = case.cu(picture, qp=20, slice_start=True)
+        require(len(result.palette) == count, "CU after the reset takes the last write")
+        case.drain()
+    status = case.read(ADDRESS_STATUS)
+    require(status == (4 << 17) | 1, "STATUS before the first pulse")
+
+    fifteen = rng.sample(lattice_colors(16), 15)
+    fifteen_picture = blocks(16, (fifteen * 3)[:32], 4, 2)
+    case.note("segment 9: a STATUS read (1 record, K = 4) with a core reset pulse of 2 ns that falls 3 ps after "
+              "the edge that ends its first access cycle: slverr with data 0, or the value from before the pulse")
+    case.read_reset_pulse(ADDRESS_STATUS, 1, 0, 3, 2000, True)
+    case.idle(100)
+
+    case.note("segments 10 and 11: after a slice-start CU of 15 colors and a drain (STATUS 0x001E0001), a STATUS "
+              "read with a core reset pulse that falls after the snapshot: 3.5 ns after the third clk edge that "
+              "follows the end of its first access cycle for 6 ns, then 1 ns after it for 9 ns. Each gives slverr "
+              "with data 0 or 0x001E0001")
+    for offset, length in ((3500, 6000), (1000, 9000)):
+        result = case.cu(fifteen_picture, qp=20, slice_start=True)
+        require(len(result.palette) == 15, "fifteen-color CU")
+        case.drain()
+        case.read_reset_pulse(ADDRESS_STATUS, 1, 3, offset, length, True)
+        case.idle(100)
+
+    case.note("segments 12 to 14: a slice-start CU and a drain, a STATUS read with rst_n low for 3.6 ns across "
+              "the edge that samples its setup phase, then reads of ERRORS and STATUS with rst_n low for 3 ns up to "
+              "3 ns and 50 ps before that edge: each slverr with data 0")
+    case.cu(fifteen_picture, qp=20, slice_start=True)
+    case.drain()
+    case.read_reset_pulse(ADDRESS_STATUS, 0, 0, -1800, 3600, False)
+    case.idle(100)
+    case.read_reset_pulse(ADDRESS_ERRORS, 0, 0, -6000, 3000, False)
+    case.idle(100)
+    case.read_reset_pulse(ADDRESS_STATUS, 0, 0, -3050, 3000, False)
+    case.idle(100)
+
+    case.note("a slice-start CU, a drain, and STATUS (1 record, K = 15) and ERRORS reads")
+    case.cu(fifteen_picture, qp=20, slice_start=True)
+    case.drain()
+    require(case.read(ADDRESS_STATUS) == (15 << 17) | 1, "STATUS after the pulses")
     case.read(ADDRESS_ERRORS)
     return case
 

@@ -65,6 +65,11 @@ OP_COST_HOLD = 0x09
 OP_CORE_RESET_HOLD = 0x0A
 OP_CORE_RESET_RELEASE = 0x0B
 OP_READ_CORE_RESET = 0x0C
+OP_WRITE_CORE_RESET = 0x0D
+OP_READ_RESET_PULSE = 0x0E
+
+# A read across a reset pulse that may also complete normally, with the values from before the reset
+READ_EITHER_OUTCOME = 1 << 45
 
 
 # COLORS
@@ -659,6 +664,20 @@ def replay(words):
             block.core_reset()
             block.in_reset = True
             check_read(block, word, number)
+            block.release_core()
+        elif op == OP_WRITE_CORE_RESET:
+            slverr = block.apb_write((word >> 32) & 0xFFF, low)
+            if slverr != bool((word >> 44) & 1):
+                raise ValueError(f"stimulus line {number + 1}: write response differs")
+            block.core_reset()
+            block.in_reset = True
+        elif op == OP_READ_RESET_PULSE:
+            if word & READ_EITHER_OUTCOME:
+                check_read(block, word, number)
+            block.core_reset()
+            block.in_reset = True
+            if not word & READ_EITHER_OUTCOME:
+                check_read(block, word, number)
             block.release_core()
         elif op == OP_DRAIN or (op == OP_IDLE and low > 0):
             block.wait()

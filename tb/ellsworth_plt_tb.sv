@@ -21,6 +21,8 @@ module ellsworth_plt_tb;
   localparam logic [7:0] OP_CORE_RESET_HOLD = 8'h0A;
   localparam logic [7:0] OP_CORE_RESET_RELEASE = 8'h0B;
   localparam logic [7:0] OP_READ_CORE_RESET = 8'h0C;
+  localparam logic [7:0] OP_WRITE_CORE_RESET = 8'h0D;
+  localparam logic [7:0] OP_READ_RESET_PULSE = 8'h0E;
 
   // LIMITS
   localparam int STIMULUS_DEPTH = 1 << 17;
@@ -380,11 +382,12 @@ module ellsworth_plt_tb;
     segment_count = 1;
     for (int line = 0; line < stimulus_count; line++) begin
       if (stimulus[line][127:120] == OP_CORE_RESET || stimulus[line][127:120] == OP_CORE_RESET_HOLD
-          || stimulus[line][127:120] == OP_READ_CORE_RESET) begin
+          || stimulus[line][127:120] == OP_READ_CORE_RESET || stimulus[line][127:120] == OP_WRITE_CORE_RESET
+          || stimulus[line][127:120] == OP_READ_RESET_PULSE) begin
         segment_count = segment_count + 1;
       end
       if ($isunknown(stimulus[line]) || stimulus[line][127:120] == 8'h00
-          || stimulus[line][127:120] > OP_READ_CORE_RESET) begin
+          || stimulus[line][127:120] > OP_READ_RESET_PULSE) begin
         fail("case_files", $sformatf("stimulus line %0d holds %h", line + 1, stimulus[line]));
       end
     end
@@ -451,6 +454,7 @@ module ellsworth_plt_tb;
         OP_APB_WRITE, OP_APB_READ: budget = budget + 200;
         OP_APB_RESET: budget = budget + 10 * longint'(stimulus[line][31:0]) + 200;
         OP_READ_CORE_RESET: budget = budget + longint'(stimulus[line][111:96]) + 200;
+        OP_WRITE_CORE_RESET, OP_READ_RESET_PULSE: budget = budget + 300;
         OP_DRAIN: budget = budget + 10000;
         default: budget = budget + longint'(stimulus[line][31:0]) + 50;
       endcase
@@ -792,8 +796,12 @@ module ellsworth_plt_tb;
     logic [31:0] mask;
     int waited;
     int records_before;
+    bit across_reset;
+    bit either_outcome;
     word = stimulus[line];
-    is_write = word[127:120] == OP_APB_WRITE;
+    is_write = word[127:120] == OP_APB_WRITE || word[127:120] == OP_WRITE_CORE_RESET;
+    across_reset = word[127:120] == OP_READ_RESET_PULSE;
+    either_outcome = across_reset && word[45];
     address = word[43:32];
     mask = word[95:64];
     if (!aligned) begin
@@ -829,16 +837,19 @@ module ellsworth_plt_tb;
       @(negedge apb_clock);
     end
     apb_accesses = apb_accesses + 1;
-    if (apb_slverr !== word[44]) begin
+    if (either_outcome) begin
+      check_either_outcome(line, address, mask, word[31:0]);
+    end
+    else if (apb_slverr !== word[44]) begin
       fail("apb_slverr_mismatch", $sformatf("stimulus line %0d: %s of 0x%03h gave slverr %b expected %b",
                                             line + 1, is_write ? "write" : "read", address, apb_slverr,
                                             word[44]));
     end
-    if (!is_write && (apb_rdata & mask) !== (word[31:0] & mask)) begin
+    if (!either_outcome && !is_write && (apb_rdata & mask) !== (word[31:0] & mask)) begin
       fail("apb_read_mismatch", $sformatf("stimulus line %0d: read of 0x%03h gave %h expected %h mask %h",
                                           line + 1, address, apb_rdata, word[31:0], mask));
     end
-    if (!is_write && address == ADDRESS_STATUS && apb_slverr === 1'b0) begin
+    if (!is_write && address == ADDRESS_STATUS && apb_slverr === 1'b0 && !across_reset) begin
       check_status(line, records_before, word[112]);
     end
     @(negedge apb_clock);
@@ -873,6 +884,19 @@ module ellsworth_plt_tb;
     end
   endtask
 
+  // A read that meets a core reset may be refused with data 0, or complete with the values from before it.
+  task automatic check_either_outcome(input int line, input logic [11:0] address, input logic [31:0] mask,
+                                      input logic [31:0] expected);
+    if (apb_slverr === 1'b1 && apb_rdata === 32'd0) begin
+      return;
+    end
+    if (apb_slverr === 1'b0 && (apb_rdata & mask) === (expected & mask)) begin
+      return;
+    end
+    fail("read_across_reset", $sformatf("stimulus line %0d: read of 0x%03h gave slverr %b data %h, not slverr or %h",
+                                        line + 1, address, apb_slverr, apb_rdata, expected));
+  endtask
+
   function automatic bit next_is(input int line, input logic [7:0] operation);
     if (line >= stimulus_count) begin
       return 1'b0;
@@ -901,6 +925,51 @@ module ellsworth_plt_tb;
     rst_n = 1'b1;
     receive_segment = stimulus_segment;
     record_start = 1'b1;
+  endtask
+
+  // RESET AGAINST AN ACCESS
+  // The operation starts at a falling edge of the register clock and drives the access's setup phase two
+  // cycles later, so that rst_n can fall before the setup phase is sampled. The fall is placed at an offset
+  // from the edge that samples the setup phase (anchor 0) or the next one (anchor 1), after a number of
+  // rising clk edges. Offsets are given for pclk and scaled to the register clock in test mode, while a
+  // pulse keeps its length. A length of 0 leaves the reset held.
+  task automatic time_core_reset(input int anchor, input int clk_edges, input int offset_ps, input int length_ps);
+    real period_ns;
+    real offset_ns;
+    real wait_ns;
+    period_ns = 4.0 * apb_quarter_ns();
+    offset_ns = offset_ps / 1000.0 * apb_quarter_ns() / pclk_quarter_ns;
+    if (offset_ns < 0.0) begin
+      wait_ns = (2.5 + anchor) * period_ns + offset_ns;
+      if (clk_edges != 0 || wait_ns < 0.0) begin
+        fail("case_files", $sformatf("core reset %0d ps from anchor %0d after %0d clk edges", offset_ps, anchor,
+                                     clk_edges));
+        wait_ns = 0.0;
+      end
+      #(wait_ns);
+    end
+    else begin
+      repeat (3 + anchor) @(posedge apb_clock);
+      repeat (clk_edges) @(posedge clk);
+      #(offset_ns);
+    end
+    start_core_reset();
+    if (length_ps > 0) begin
+      #(length_ps / 1000.0);
+      release_core_reset(stimulus_count);
+    end
+  endtask
+
+  task automatic play_access_with_reset(input int line, input int anchor, input int clk_edges, input int offset_ps,
+                                        input int length_ps);
+    @(negedge apb_clock);
+    fork
+      time_core_reset(anchor, clk_edges, offset_ps, length_ps);
+      begin
+        repeat (2) @(negedge apb_clock);
+        play_apb(line, 1'b1, 1'b0);
+      end
+    join
   endtask
 
   task automatic play_core_reset(input int line);
@@ -1071,6 +1140,15 @@ module ellsworth_plt_tb;
           play_apb(line, 1'b0, 1'b1);
           repeat (int'(stimulus[line][111:96])) @(negedge clk);
           release_core_reset(line + 1);
+        end
+        OP_WRITE_CORE_RESET: begin
+          play_access_with_reset(line, 1, 0, int'($signed(stimulus[line][63:48])), 0);
+          repeat (HOLD_SETTLE_CYCLES) @(negedge clk);
+        end
+        OP_READ_RESET_PULSE: begin
+          play_access_with_reset(line, int'(stimulus[line][116]), int'(stimulus[line][115:113]),
+                                 int'($signed(stimulus[line][63:48])), int'(stimulus[line][111:96]));
+          @(negedge clk);
         end
         default: begin
           fail("case_files", $sformatf("stimulus line %0d has operation %h", line + 1, operation));
