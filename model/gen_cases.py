@@ -207,15 +207,25 @@ class Case:
         self.settling = False
         self.accesses_since_release = 0
 
-    # The core reset falls offset_ps from the register clock edge that ends the write and is held.
-    def write_core_reset(self, address, data, offset_ps):
-        require(-0x8000 <= offset_ps < 0x8000, "reset offset")
+    # The core reset falls offset_ps from the register clock edge that ends the write. It is held, or with
+    # length_ps it is a pulse, and a second write given as then follows the first at once.
+    def write_core_reset(self, address, data, offset_ps, length_ps=0, then=None):
+        require(-0x8000 <= offset_ps < 0x8000 and 0 <= length_ps < 0x10000, "reset timing")
+        require(then is None or length_ps > 0, "a second write goes with a pulse")
         self.count_access()
         slverr = self.block.apb_write(address, data)
         require(not slverr, "write across a core reset is taken")
-        self.words.append((OP_WRITE_CORE_RESET << 120) | ((offset_ps & 0xFFFF) << 48) | (address << 32) | data)
+        self.words.append((OP_WRITE_CORE_RESET << 120) | (length_ps << 96) | ((offset_ps & 0xFFFF) << 48)
+                          | (address << 32) | data)
+        if then is not None:
+            require(not self.write(*then), "second write across a core reset is taken")
         self.block.core_reset()
-        self.block.in_reset = True
+        if length_ps:
+            self.block.release_core()
+            self.settling = False
+            self.accesses_since_release = 0
+        else:
+            self.block.in_reset = True
 
     # A core reset pulse of length_ps falls offset_ps after the anchor edge of a status read (0: the edge that
     # samples the setup phase, 1: the edge that ends the first access cycle) and clk_edges rising clk edges.
@@ -1205,6 +1215,30 @@ def apb_run():
     case.drain()
     require(case.read(ADDRESS_STATUS) == 7, "STATUS at the end")
     require(case.read(ADDRESS_ERRORS) == 0x0002_0001, "ERRORS at the end")
+
+    spread_picture = shuffled_uses(rng, distinct_colors(rng, 64, 20, 235), 4)
+    case.note("segment 1: CLUSTER_LIMIT 3 and 764 written back to back, with a core reset pulse from 1 ns before "
+              "the edge that ends the first write to 9.6 ns after it, and a slice-start 16x16 CU of 64 spread "
+              "colors offered across the end of the pulse. The copy of the first write is still waiting when the "
+              "core leaves reset, but the CU takes 764 (K = 1); then a drain")
+    case.idle(SETTLE_CYCLES)
+    case.write_core_reset(ADDRESS_CLUSTER_LIMIT, 3, -1000, 9600, then=(ADDRESS_CLUSTER_LIMIT, 764))
+    result = case.cu(spread_picture, qp=20, slice_start=True)
+    require(len(result.palette) == 1, "CU after the pulse takes the second write")
+    case.drain()
+
+    case.note("segments 2 and 3: CLUSTER_LIMIT 764 written again with a 2 ns core reset pulse from 1 ns before the "
+              "edge that ends the write, 10 idle cycles, and a STATUS read with rst_n low for 2 ns up to 4.2 ns "
+              "before the edge that samples its setup phase (slverr, data 0). The second pulse comes while the "
+              "register side still answers the first reset and ends before that answer falls. Then 100 idle "
+              "cycles, a slice-start CU, a drain and a STATUS read (1 record, K = 1)")
+    case.write_core_reset(ADDRESS_CLUSTER_LIMIT, 764, -1000, 2000)
+    case.idle(10)
+    case.read_reset_pulse(ADDRESS_STATUS, 0, 0, -6200, 2000, False)
+    case.idle(100)
+    case.cu(spread_picture, qp=20, slice_start=True)
+    case.drain()
+    require(case.read(ADDRESS_STATUS) == (1 << 17) | 1, "STATUS after the pulses")
     return case
 
 

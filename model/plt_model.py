@@ -670,7 +670,10 @@ def replay(words):
             if slverr != bool((word >> 44) & 1):
                 raise ValueError(f"stimulus line {number + 1}: write response differs")
             block.core_reset()
-            block.in_reset = True
+            if (word >> 96) & 0xFFFF:
+                block.release_core()
+            else:
+                block.in_reset = True
         elif op == OP_READ_RESET_PULSE:
             if word & READ_EITHER_OUTCOME:
                 check_read(block, word, number)

@@ -40,6 +40,7 @@ module ellsworth_plt_tb;
   localparam int ERROR_LIMIT = 100;
   localparam int RECORD_DEPTH = COST_DEPTH;
   localparam logic [11:0] ADDRESS_STATUS = 12'h018;
+  localparam logic [11:0] ADDRESS_ERRORS = 12'h01C;
 
   // Two synchronizer flops and the port register: a reset must show at the ports from
   // its fourth sample on, and an access may meet it in the three before.
@@ -798,6 +799,7 @@ module ellsworth_plt_tb;
     int records_before;
     bit across_reset;
     bit either_outcome;
+    bit settled_reset;
     word = stimulus[line];
     is_write = word[127:120] == OP_APB_WRITE || word[127:120] == OP_WRITE_CORE_RESET;
     across_reset = word[127:120] == OP_READ_RESET_PULSE;
@@ -808,6 +810,7 @@ module ellsworth_plt_tb;
       @(negedge apb_clock);
     end
     records_before = records_in_segment[stimulus_segment];
+    settled_reset = core_low_samples >= HOLD_SETTLE_CYCLES;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_write = is_write;
@@ -837,6 +840,10 @@ module ellsworth_plt_tb;
       @(negedge apb_clock);
     end
     apb_accesses = apb_accesses + 1;
+    if (settled_reset && !is_write && (address == ADDRESS_STATUS || address == ADDRESS_ERRORS) && waited > 0) begin
+      fail("status_read_in_reset_waits", $sformatf("stimulus line %0d: read of 0x%03h in reset waited %0d cycles",
+                                                   line + 1, address, waited));
+    end
     if (either_outcome) begin
       check_either_outcome(line, address, mask, word[31:0]);
     end
@@ -933,7 +940,8 @@ module ellsworth_plt_tb;
   // from the edge that samples the setup phase (anchor 0) or the next one (anchor 1), after a number of
   // rising clk edges. Offsets are given for pclk and scaled to the register clock in test mode, while a
   // pulse keeps its length. A length of 0 leaves the reset held.
-  task automatic time_core_reset(input int anchor, input int clk_edges, input int offset_ps, input int length_ps);
+  task automatic time_core_reset(input int anchor, input int clk_edges, input int offset_ps, input int length_ps,
+                                 input int next_line);
     real period_ns;
     real offset_ns;
     real wait_ns;
@@ -956,18 +964,22 @@ module ellsworth_plt_tb;
     start_core_reset();
     if (length_ps > 0) begin
       #(length_ps / 1000.0);
-      release_core_reset(stimulus_count);
+      release_core_reset(next_line);
     end
   endtask
 
+  // With pair, the next line is a write whose setup phase follows this access at once.
   task automatic play_access_with_reset(input int line, input int anchor, input int clk_edges, input int offset_ps,
-                                        input int length_ps);
+                                        input int length_ps, input bit pair);
     @(negedge apb_clock);
     fork
-      time_core_reset(anchor, clk_edges, offset_ps, length_ps);
+      time_core_reset(anchor, clk_edges, offset_ps, length_ps, pair ? line + 2 : stimulus_count);
       begin
         repeat (2) @(negedge apb_clock);
         play_apb(line, 1'b1, 1'b0);
+        if (pair) begin
+          play_apb(line + 1, 1'b1, 1'b0);
+        end
       end
     join
   endtask
@@ -1061,6 +1073,7 @@ module ellsworth_plt_tb;
     int line;
     logic [7:0] operation;
     int cycles;
+    bit pair;
 
     // Settings
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1142,12 +1155,17 @@ module ellsworth_plt_tb;
           release_core_reset(line + 1);
         end
         OP_WRITE_CORE_RESET: begin
-          play_access_with_reset(line, 1, 0, int'($signed(stimulus[line][63:48])), 0);
-          repeat (HOLD_SETTLE_CYCLES) @(negedge clk);
+          cycles = int'(stimulus[line][111:96]);
+          pair = cycles > 0 && next_is(line + 1, OP_APB_WRITE);
+          play_access_with_reset(line, 1, 0, int'($signed(stimulus[line][63:48])), cycles, pair);
+          if (pair) begin
+            line = line + 1;
+          end
+          repeat (cycles > 0 ? 1 : HOLD_SETTLE_CYCLES) @(negedge clk);
         end
         OP_READ_RESET_PULSE: begin
           play_access_with_reset(line, int'(stimulus[line][116]), int'(stimulus[line][115:113]),
-                                 int'($signed(stimulus[line][63:48])), int'(stimulus[line][111:96]));
+                                 int'($signed(stimulus[line][63:48])), int'(stimulus[line][111:96]), 1'b0);
           @(negedge clk);
         end
         default: begin
