@@ -341,7 +341,8 @@ palette size stays 0 until the next trailer moves, and a ``presetn`` reset alone
 Resets
 ------
 
-Each reset acts on its own domain only.
+Each reset acts on its own domain only. A low pulse on ``rst_n`` that spans fewer than two rising edges of
+``clk`` may be ignored, and every other one acts as below.
 
 .. list-table::
    :header-rows: 1
@@ -353,27 +354,42 @@ Each reset acts on its own domain only.
        lasts. The predictor is emptied, and the counters and the palette size in ``STATUS`` clear.
        Registers keep their values.
    * - ``rst_n`` released
-     - The core fetches a full copy of the settings. ``pix_ready`` stays 0 until the copy lands (a few
-       ``pclk`` cycles). Beats are then accepted and dropped until one with ``pix_first`` and
-       ``pix_slice_start`` both high, which opens the first CU. Its record has the restart flag. Records
-       and costs of the dropped CUs are never sent. ``cost_data`` sends the restart marker first.
+     - The core fetches a full copy of the settings, which holds every write completed before ``rst_n``
+       rose. ``pix_ready`` stays 0 until the copy lands (a few ``pclk`` cycles). Beats are then accepted
+       and dropped until one with ``pix_first`` and ``pix_slice_start`` both high, which opens the first
+       CU. Its record has the restart flag. Records and costs of the dropped CUs are never sent.
+       ``cost_data`` sends the restart marker first.
    * - ``presetn`` low
      - Registers return to their reset values. ``apb_ready`` stays 0, so no transfer completes.
    * - ``presetn`` released
      - The reset values are sent to the core. CUs already opened keep their settings, and later CUs take
        the reset values. An access in the first ``pclk`` cycle after release completes normally.
 
-A read of ``STATUS`` or ``ERRORS`` while the core is in reset completes at once with ``apb_slverr`` and
-data 0. A read already waiting when the core reset starts completes the same way, unless the core had
-already taken its snapshot for that read. The read then completes normally with the snapshot, which
-holds the counters as they were before the reset. A reset that starts in the first access cycle always
-gives ``apb_slverr``, and from the second cycle on either outcome can occur.
+A core reset reaches the register side through synchronizers in both directions, so a ``STATUS`` or
+``ERRORS`` read near one has the outcomes below. Edges are rising edges of the register clock, which is
+``pclk``, or ``clk`` in test mode.
 
-The end of a core reset reaches the register side through the core's reset synchronizer and a
-synchronizer in the register domain. A ``STATUS`` or ``ERRORS`` read whose setup phase is sampled at the
-first rising edge of the register clock after ``rst_n`` rises still completes with ``apb_slverr`` and
-data 0. A read sampled at the sixth edge or later completes normally, and in between either outcome can
-occur. The register clock is ``pclk``, or ``clk`` in test mode.
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Outcome
+   * - Setup phase sampled while ``rst_n`` is low, or at the first edge after ``rst_n`` rises
+     - ``apb_slverr`` and data 0. From the fourth edge after ``rst_n`` falls (the seventh in test mode)
+       the read completes at once.
+   * - Waiting when ``rst_n`` falls in its first access cycle
+     - ``apb_slverr`` and data 0
+   * - Waiting when ``rst_n`` falls in a later access cycle
+     - ``apb_slverr`` and data 0, or, if the core had already taken its snapshot for that read, a normal
+       completion with the snapshot, which holds the counters as they were before the reset
+   * - Setup phase sampled at the sixth edge after ``rst_n`` rises and at the seventh edge after it
+       falls (the thirteenth in test mode), or later
+     - Completes normally
+   * - Setup phase sampled after the first edge after ``rst_n`` rises, but before the edges above
+     - Either outcome
+
+These counts hold when ``rst_n`` falls no sooner than a read would complete normally after the previous
+core reset. A reset that follows sooner reaches the register side later.
 
 Shared resources
 ----------------
@@ -388,7 +404,7 @@ Shared resources
    * - Two writes before the core took the first
      - The core receives the final values. It may or may not see the intermediate ones.
    * - Status read during a core reset
-     - Completes at once with ``apb_slverr`` and data 0.
+     - Completes with ``apb_slverr`` and data 0, as in Resets.
    * - Ingest and the run unit on one CU-buffer macro
      - Ingest writes only words that the run unit has passed. When both want the port in the same cycle,
        ingest goes first and the run unit waits. No data is lost either way.

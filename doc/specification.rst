@@ -261,6 +261,14 @@ every flop can be a scan flop. Settings cross from the register domain by a four
 a shadow copy that stays stable while the request is high. Status crosses back the same way. Every
 crossing is bounded to 1.0 ns.
 
+The core reset reaches the register side by a third four-phase handshake. ``plt_settings`` raises
+``core_in_reset`` once the previous answer (``core_reset_seen``) has fallen, and holds it until the answer
+rises and the reset has ended, so a reset of any length is seen. In the cycle that raises the answer,
+``plt_apb`` cancels a waiting status read, withdraws a waiting settings copy and marks the registers for a
+new copy, which it sends once the flag falls. From its reset until the answer arrives the core takes no
+copy and no snapshot. A request raised before a reset is therefore never served after it, and a snapshot
+whose acknowledge the reset cleared holds still while that acknowledge may still cross.
+
 For each ``STATUS`` or ``ERRORS`` read the core copies all the status fields in one cycle into a snapshot
 (``status_data`` in ``plt_settings``), and the register file reads only that snapshot. The fields are the
 record count, the busy flag, the palette size of the last record sent and the two error counts.

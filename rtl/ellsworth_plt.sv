@@ -65,13 +65,13 @@ module ellsworth_plt
   logic settings_send;
   settings_t settings_data;
   logic settings_ack;
-  logic settings_want;
   settings_t settings;
   logic settings_valid;
   logic status_request;
   logic status_ack;
   logic [63:0] status_data;
   logic core_in_reset;
+  logic core_reset_seen;
   logic [15:0] status_records;
   logic status_busy;
   logic [5:0] sent_palette_size;
@@ -92,11 +92,11 @@ module ellsworth_plt
     .settings_send(settings_send),
     .settings_data(settings_data),
     .settings_ack(settings_ack),
-    .settings_want(settings_want),
     .status_request(status_request),
     .status_ack(status_ack),
     .status_data(status_data),
-    .core_in_reset(core_in_reset)
+    .core_in_reset(core_in_reset),
+    .core_reset_seen(core_reset_seen)
   );
 
   plt_settings u_settings (
@@ -105,7 +105,6 @@ module ellsworth_plt
     .settings_send(settings_send),
     .settings_data(settings_data),
     .settings_ack(settings_ack),
-    .settings_want(settings_want),
     .settings(settings),
     .settings_valid(settings_valid),
     .status_request(status_request),
@@ -116,7 +115,8 @@ module ellsworth_plt
     .sent_palette_size(sent_palette_size),
     .framing_errors(framing_errors),
     .overflow_cus(overflow_cus),
-    .core_in_reset(core_in_reset)
+    .core_in_reset(core_in_reset),
+    .core_reset_seen(core_reset_seen)
   );
 
   // STAGE 1

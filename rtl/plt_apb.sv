@@ -15,11 +15,11 @@ module plt_apb
   output logic settings_send,
   output settings_t settings_data,
   input  logic settings_ack,
-  input  logic settings_want,
   output logic status_request,
   input  logic status_ack,
   input  logic [63:0] status_data,
-  input  logic core_in_reset
+  input  logic core_in_reset,
+  output logic core_reset_seen
 );
 
   // ADDRESS MAP
@@ -35,7 +35,6 @@ module plt_apb
 
   // CORE SIGNALS
   logic settings_ack_sync;
-  logic settings_want_sync;
   logic status_ack_sync;
   logic core_in_reset_sync;
 
@@ -43,12 +42,6 @@ module plt_apb
     .clk(apb_clk),
     .data_in(settings_ack),
     .data_out(settings_ack_sync)
-  );
-
-  plt_sync u_sync_settings_want (
-    .clk(apb_clk),
-    .data_in(settings_want),
-    .data_out(settings_want_sync)
   );
 
   plt_sync u_sync_status_ack (
@@ -62,6 +55,17 @@ module plt_apb
     .data_in(core_in_reset),
     .data_out(core_in_reset_sync)
   );
+
+  // The answer rises in the cycle that cancels a waiting status read and withdraws a waiting copy, so the
+  // core sees those requests fall no later than the answer. Its reset breaks the loop through both
+  // synchronizers at power-up.
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= core_in_reset_sync;
+    end
+  end
 
   // TRANSFER
   // A transfer starts in its setup cycle, or in its access cycle when the setup cycle fell in reset.
@@ -217,13 +221,13 @@ module plt_apb
   end
 
   // SETTINGS CROSSING
-  // The copy is taken only while the core is out of reset, so a copy that lands after a core reset
-  // holds the latest register values.
+  // A copy sent before the register side saw a core reset is withdrawn and sent again once the core is out
+  // of reset, because the core takes no copy until it has seen this side answer the reset. The copy that
+  // the core takes after a reset therefore holds every write made before that reset ended.
   logic settings_dirty;
   logic settings_load;
 
-  assign settings_load = !settings_send && !settings_ack_sync && !core_in_reset_sync
-                         && (settings_dirty || settings_want_sync);
+  assign settings_load = !settings_send && !settings_ack_sync && !core_in_reset_sync && settings_dirty;
 
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
@@ -235,11 +239,11 @@ module plt_apb
         settings_dirty <= 1'b0;
       end
 
-      if (settings_send && settings_ack_sync) begin
+      if (settings_send && (settings_ack_sync || core_in_reset_sync)) begin
         settings_send <= 1'b0;
       end
 
-      if (settings_write) begin
+      if (settings_write || core_in_reset_sync) begin
         settings_dirty <= 1'b1;
       end
     end

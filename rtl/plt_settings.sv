@@ -7,7 +7,6 @@ module plt_settings
   input  logic settings_send,
   input  settings_t settings_data,
   output logic settings_ack,
-  output logic settings_want,
   output settings_t settings,
   output logic settings_valid,
   input  logic status_request,
@@ -18,12 +17,15 @@ module plt_settings
   input  logic [5:0] sent_palette_size,
   input  logic [15:0] framing_errors,
   input  logic [15:0] overflow_cus,
-  output logic core_in_reset
+  output logic core_in_reset,
+  input  logic core_reset_seen
 );
 
   // REQUESTS
   logic settings_send_sync;
   logic status_request_sync;
+  logic reset_seen_sync;
+  logic reset_pending;
   logic settings_capture;
   logic status_capture;
 
@@ -39,21 +41,26 @@ module plt_settings
     .data_out(status_request_sync)
   );
 
-  // Both handshakes are level based, so a request still raised after a core reset is served again.
-  // The snapshot is not taken in reset, to keep it stable while a stale acknowledge may still cross.
-  assign settings_capture = settings_send_sync && !settings_ack;
-  assign status_capture = status_request_sync && !status_ack && !reset;
+  plt_sync u_sync_reset_seen (
+    .clk(clk),
+    .data_in(core_reset_seen),
+    .data_out(reset_seen_sync)
+  );
+
+  // No request is served from a core reset until the register side has seen it. That side withdraws the
+  // requests it raised before, so a copy or snapshot is never taken for them, and a snapshot that the reset
+  // left unacknowledged holds still while its old acknowledge may still cross.
+  assign settings_capture = settings_send_sync && !settings_ack && !reset_pending;
+  assign status_capture = status_request_sync && !status_ack && !reset_pending;
 
   // SETTINGS COPY
   always_ff @(posedge clk) begin
     if (reset) begin
       settings_ack <= 1'b0;
-      settings_want <= 1'b1;
       settings_valid <= 1'b0;
       settings <= SETTINGS_DEFAULT;
     end else if (settings_capture) begin
       settings_ack <= 1'b1;
-      settings_want <= 1'b0;
       settings_valid <= 1'b1;
       settings <= settings_data;
     end else if (!settings_send_sync) begin
@@ -79,8 +86,23 @@ module plt_settings
   end
 
   // RESET FLAG
+  // The flag is a four-phase request that core_reset_seen answers. It is raised only once the previous
+  // answer has fallen and held until the answer comes, so that a reset of any length reaches the register
+  // side. The reset stays pending until then.
   always_ff @(posedge clk) begin
-    core_in_reset <= reset;
+    if (reset) begin
+      reset_pending <= 1'b1;
+    end else if (core_in_reset && reset_seen_sync) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_in_reset) begin
+      core_in_reset <= reset || !reset_seen_sync;
+    end else begin
+      core_in_reset <= reset_pending && !reset_seen_sync;
+    end
   end
 
 endmodule

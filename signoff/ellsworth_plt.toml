@@ -59,23 +59,23 @@ reason = "flops become scan flops after the floorplan and are stitched into 16 c
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_send*", "status_request*"]
-reason = "settings request and status request, levels from the register-bus domain through plt_sync"
+from = ["settings_send*", "status_request*", "core_reset_seen*"]
+reason = "settings request, status request and the answer to the core reset flag, levels from the register-bus domain through plt_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_ack*", "settings_want*", "status_ack*", "core_in_reset*"]
-reason = "acknowledges, the settings request and the core reset flag, levels from the core through plt_sync"
+from = ["settings_ack*", "status_ack*", "core_in_reset*"]
+reason = "acknowledges and the core reset flag, levels from the core through plt_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["settings_data*"]
-reason = "the settings copy holds still while settings_send is high, and the core loads it only after that request has passed its synchronizer"
+reason = "the settings copy is loaded only while settings_send and its acknowledge are both low, and the core loads it only after that request has passed its synchronizer. From a core reset the core loads nothing until the register side answers the reset flag, in the cycle that withdraws a request raised before the reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["status_data*"]
-reason = "the status snapshot holds still while status_ack is high, and the register bus reads it only after that acknowledge has passed its synchronizer"
+reason = "the core takes the snapshot only for a request that has passed its synchronizer, and from a core reset only after the register side answers the reset flag, in the cycle that cancels a read raised before the reset. The register bus reads the snapshot only after its acknowledge has passed the synchronizer, and raises the next request only once that acknowledge has fallen"
 
 [[crossing]]
 scheme = "reset"
