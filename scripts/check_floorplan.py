@@ -67,17 +67,24 @@ def via_bottom(box):
 
 
 # UTILIZATION AND OUTLINE
+# The outline is frozen: 46% starting utilization gave it at the RTL freeze, and the die and core of the
+# configuration keep it since, and the rows snap the core inside it. The netlist's own starting utilization is reported, not held to 46%.
+def box_matches(box, values, micron):
+    corners = [round(float(value) * micron) for value in values.split()]
+    return [box.xMin(), box.yMin(), box.xMax(), box.yMax()] == corners
+
+
 def check_outline(block, settings, micron):
     die = block.getDieArea()
+    if not box_matches(die, settings["DIE_AREA"], micron):
+        fail(f"die {die.dx() / micron:.3f} x {die.dy() / micron:.3f} um is not the frozen outline {settings['DIE_AREA']}")
+
     utilization = start_utilization_pct(block)
     if utilization is None:
         fail("the database holds no starting area (flow/die.tcl did not run)")
     else:
-        target = float(settings["FLOORPLAN_UTILIZATION"])
-        if abs(utilization - target) > 1.0:
-            fail(f"starting utilization {utilization:.1f}% against a target of {target:.0f}%")
-        else:
-            note(f"starting utilization {utilization:.1f}% (target {target:.0f}%)")
+        note(f"starting utilization {utilization:.1f}% of the outline frozen at "
+             f"{settings['FLOORPLAN_UTILIZATION']}%")
 
     ratio = die.dx() / die.dy()
     target_ratio = float(settings["FLOORPLAN_ASPECT_RATIO"])
