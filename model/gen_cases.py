@@ -664,6 +664,13 @@ def workload_run():
         for _ in range(2):
             result = case.cu(strip_picture(rng, make()), qp=30, measure=True)
             require(len(result.palette) == 32, f"workload {text} opens 32 entries")
+    case.note("one 32x32 area: a 32x32 CU of 256 random colors used four times each, then four 16x16 CUs of 256 "
+              "distinct random colors each, all opening 32 entries")
+    result = case.cu(random_uses_picture(rng), qp=30, measure=True)
+    require(len(result.palette) == 32, "workload area 32x32 opens 32 entries")
+    for _ in range(4):
+        result = case.cu(distinct_colors(rng, 256), qp=30, measure=True)
+        require(len(result.palette) == 32, "workload area 16x16 opens 32 entries")
     case.note("every CU after the warm-up has the measure bit on its opening beat, with no idle "
               "cycle between beats, and default settings throughout")
     case.drain()

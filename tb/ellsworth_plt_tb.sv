@@ -282,6 +282,7 @@ module ellsworth_plt_tb;
   task automatic finish_run();
     longint interval;
     int framed;
+    string gaps;
     if (bench_done) begin
       return;
     end
@@ -321,6 +322,11 @@ module ellsworth_plt_tb;
       end
       $display("SUMMARY %0d measured headers, largest gap %0d cycles, mean gap %0d cycles", header_count, interval,
                (header_cycle[header_count-1] - header_cycle[0]) / (header_count - 1));
+      gaps = "";
+      for (int index = 1; index < header_count; index++) begin
+        gaps = {gaps, $sformatf(" %0d", header_cycle[index] - header_cycle[index-1])};
+      end
+      $display("SUMMARY gaps between measured headers, in order:%s", gaps);
 
       // Only a run at full rate on every link measures the interval
       if (ec_stall == 0 && cost_stall == 0 && pix_gap == 0) begin
