@@ -20,15 +20,10 @@ differences of the three components (0 to 765).
 Histogram
 ~~~~~~~~~
 
-The histogram has four banks of 256 bins. Each bin holds a color and a count that saturates at 1,023.
-
-- bank = (R xor G xor B) bits 1:0
-- home row = {R[3:0], R[7:4]} xor {G[5:0], G[7:6]} xor B
-
-Each distinct color takes, at its first pixel in raster order, the first free row at or after its home
-row in its bank, wrapping at 256. The bins therefore depend on the pixels alone, whatever the stalls. The
-257th distinct color marks the CU as not palette-coded. A pass reads the occupied bins bank by bank and row
-by row.
+The histogram holds up to 256 bins, each a color and a count that saturates at 1,023. Each distinct color
+takes the next bin (0, 1, 2 and so on) at its first pixel in raster order, so the bins depend on the pixels
+alone, whatever the stalls. The 257th distinct color marks the CU as not palette-coded. A pass reads the
+bins in the order they were taken.
 
 Clustering
 ~~~~~~~~~~

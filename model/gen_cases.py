@@ -31,8 +31,6 @@ from plt_model import (
     encode_cu,
     format_cost,
     format_ec,
-    hash_bank,
-    home_row,
     join_color,
     pass_order,
     sad,
@@ -310,36 +308,50 @@ def place(pixels, width, x, y, color):
     pixels[y * width + x] = color
 
 
-# COLOR PLACEMENT
+# STRUCTURED COLORS
+# Screen content often holds sets of colors that differ in a few bits. A set here shares a key, the two low
+# bits of R xor G xor B, and a mix, a byte that mixes the three components.
 
-def color_at(bank, rows, near, within, exclude=()):
+def color_key(color):
+    red, green, blue = split_color(color)
+    return (red ^ green ^ blue) & 0x3
+
+
+def mixed_red_green(red, green):
+    swapped = ((red & 0x0F) << 4) | (red >> 4)
+    rotated = ((green << 2) & 0xFF) | (green >> 6)
+    return swapped ^ rotated
+
+
+def color_mix(color):
+    red, green, blue = split_color(color)
+    return mixed_red_green(red, green) ^ blue
+
+
+def color_at(key, mixes, near, within, exclude=()):
     red0, green0, blue0 = split_color(near)
     best = None
     for red in range(max(0, red0 - within), min(255, red0 + within) + 1):
         for green in range(max(0, green0 - within), min(255, green0 + within) + 1):
-            swapped = ((red & 0x0F) << 4) | (red >> 4)
-            rotated = ((green << 2) & 0xFF) | (green >> 6)
-            for row in rows:
-                color = join_color(red, green, row ^ swapped ^ rotated)
-                if hash_bank(color) != bank or sad(color, near) > within or color in exclude:
+            for mix in mixes:
+                color = join_color(red, green, mix ^ mixed_red_green(red, green))
+                if color_key(color) != key or sad(color, near) > within or color in exclude:
                     continue
-                key = (sad(color, near), color)
-                if best is None or key < best:
-                    best = key
+                rank = (sad(color, near), color)
+                if best is None or rank < best:
+                    best = rank
     if best is None:
-        raise ValueError("no color found for that bank and row")
+        raise ValueError("no color found for that key and mix")
     return best[1]
 
 
-def colors_on_row(rng, bank, row, count, spacing):
+def colors_of_mix(rng, key, mix, count, spacing):
     chosen = []
     while len(chosen) < count:
         red = rng.randrange(256)
         green = rng.randrange(256)
-        swapped = ((red & 0x0F) << 4) | (red >> 4)
-        rotated = ((green << 2) & 0xFF) | (green >> 6)
-        color = join_color(red, green, row ^ swapped ^ rotated)
-        if hash_bank(color) == bank and all(sad(color, other) > spacing for other in chosen):
+        color = join_color(red, green, mix ^ mixed_red_green(red, green))
+        if color_key(color) == key and all(sad(color, other) > spacing for other in chosen):
             chosen.append(color)
     return chosen
 
@@ -353,8 +365,8 @@ def first_occurrence_picture(width, colors, counts, filler):
 
 
 def bins_of(pixels):
-    banks, _ = count_colors(pixels)
-    return pass_order(banks)
+    bins, _ = count_colors(pixels)
+    return pass_order(bins)
 
 
 # MODEL PREVIEW
@@ -398,9 +410,9 @@ def text_colors_picture(rng):
     return pixels
 
 
-def shared_bank_picture(rng):
+def stripes_picture(rng):
     paper = join_color(250, 250, 250)
-    ink = color_at(hash_bank(paper), (home_row(paper) ^ 0x5A,), join_color(20, 40, 90), 24)
+    ink = color_at(color_key(paper), (color_mix(paper) ^ 0x5A,), join_color(20, 40, 90), 24)
     offset = rng.randrange(4)
     pixels = []
     for y in range(32):
@@ -426,8 +438,7 @@ def escape_heavy_picture(rng):
             for blue_step in range(4):
                 if (red_step + green_step + blue_step) % 2 or red_step + green_step + blue_step == 0:
                     continue
-                target = join_color(levels[red_step], levels[green_step], levels[blue_step])
-                seeds.append(color_at(0, range(1, 33), target, 12))
+                seeds.append(join_color(levels[red_step], levels[green_step], levels[blue_step]))
     require(len(seeds) == 31, "escape-heavy picture needs 31 seeds")
 
     used = {corner, *seeds}
@@ -443,7 +454,7 @@ def escape_heavy_picture(rng):
             if min(plus + minus) < 0 or max(plus + minus) > 255:
                 continue
             pair = (join_color(*plus), join_color(*minus))
-            if any(color in used or (hash_bank(color) == 0 and home_row(color) < 64) for color in pair):
+            if any(color in used for color in pair):
                 continue
             used.update(pair)
             pairs.append(pair)
@@ -454,12 +465,11 @@ def escape_heavy_picture(rng):
         uses = 5 if number < 32 else 4
         bulk += [pair[0]] * uses + [pair[1]] * uses
     rng.shuffle(bulk)
-    last_column = seeds + [seeds[0]]
-    pixels = []
-    for y in range(32):
+    rest = bulk + [seeds[0]]
+    pixels = [corner] + seeds
+    for y in range(1, 32):
         pixels.append(corner)
-        pixels += bulk[30 * y:30 * y + 30]
-        pixels.append(last_column[y])
+        pixels += rest[31 * (y - 1):31 * y]
     return pixels
 
 
@@ -519,7 +529,7 @@ def workload_run():
     kinds = [
         ("256 random colors used four times each", random_uses_picture),
         ("a background with 255 text colors", text_colors_picture),
-        ("two colors that share a bank", shared_bank_picture),
+        ("two colors in diagonal stripes", stripes_picture),
         ("four new colors every beat", new_colors_picture),
     ]
 
@@ -540,8 +550,8 @@ def workload_run():
             if "random" in text or "new" in text:
                 require(len(result.palette) == 32, f"workload {text} opens 32 entries")
 
-    case.note("two pairs of an escape-heavy vertical 32x32 CU (black column 0, 960 escapes, 32 seed "
-              "pixels in column 31) followed by a 32x32 CU of 256 random colors")
+    case.note("two pairs of an escape-heavy vertical 32x32 CU (black column 0, 31 seed colors in row 0 ahead of "
+              "every other color, 960 escapes) followed by a 32x32 CU of 256 random colors")
     for _ in range(2):
         result = case.cu(escape_heavy_picture(rng), qp=30, measure=True)
         require(result.vertical and result.escapes == 960 and len(result.palette) == 32, "escape-heavy CU")
@@ -643,13 +653,13 @@ def cluster_run():
     far_targets = [join_color(30, 30, 220), join_color(220, 40, 40), join_color(40, 210, 60),
                    join_color(200, 200, 200), join_color(120, 90, 130), join_color(230, 230, 30)]
 
-    case.note("for 2 to 6 openers: a 16x16 CU whose colors share bank 2 and home row 0x30, so their pass "
-              "order is their raster order; the openers come first and consecutively, then a color within "
-              "the limit of each seed, oldest and newest seeds alternating")
+    case.note("for 2 to 6 openers: a 16x16 CU of one structured set (key 2, mix 0x30) whose openers come first "
+              "and consecutively, then a color within the limit of each seed, oldest and newest seeds "
+              "alternating")
     first = True
     for openers in range(2, 7):
-        row = 0x30
-        seeds = [color_at(2, (row,), target, 24) for target in far_targets[:openers]]
+        mix = 0x30
+        seeds = [color_at(2, (mix,), target, 24) for target in far_targets[:openers]]
         order = []
         low, high = 0, openers - 1
         while low <= high:
@@ -660,7 +670,7 @@ def cluster_run():
             high -= 1
         near = []
         for seed_number in order:
-            near.append(color_at(2, (row,), seeds[seed_number], 24, exclude=seeds + near))
+            near.append(color_at(2, (mix,), seeds[seed_number], 24, exclude=seeds + near))
         colors = seeds + near
         pixels = first_occurrence_picture(16, colors, [3] * len(colors), seeds[0])
         require([color for color, _ in bins_of(pixels)] == colors, "opener pass order")
@@ -680,23 +690,22 @@ def cluster_run():
     result = case.cu(pixels, qp=20)
     require(result.palette == [seed0, seed1], "tie palette")
 
-    case.note("probe chains in a 32x32 CU: 24 colors of bank 1 on home row 0x64 and 8 on home row 0x6A, "
-              "mixed in raster order so that they probe past each other, and 14 colors of bank 3 on home "
-              "row 0xFA that wrap to rows 0 to 7")
-    chain = colors_on_row(rng, 1, 0x64, 24, 30)
-    blocked = colors_on_row(rng, 1, 0x6A, 8, 30)
-    wrapped = colors_on_row(rng, 3, 0xFA, 14, 30)
+    case.note("a 32x32 CU of three structured sets, 24 colors of key 1 and mix 0x64, 8 of mix 0x6A and 14 of "
+              "key 3 and mix 0xFA, used 22 times each in random raster order")
+    chain = colors_of_mix(rng, 1, 0x64, 24, 30)
+    blocked = colors_of_mix(rng, 1, 0x6A, 8, 30)
+    wrapped = colors_of_mix(rng, 3, 0xFA, 14, 30)
     colors = chain + blocked + wrapped
     pixels = shuffled_uses(rng, colors, 22)
     pixels += [colors[0]] * (1024 - len(pixels))
     result = case.cu(pixels, qp=20)
-    require(result.palette_coded, "probe chain CU is palette-coded")
+    require(result.palette_coded, "structured sets CU is palette-coded")
 
-    case.note("16x16 of 40 colors on one home row of bank 0, each in raster runs of six pixels")
-    colors = colors_on_row(rng, 0, 0x11, 40, 20)
+    case.note("16x16 of 40 colors of one structured set (key 0, mix 0x11), each in raster runs of six pixels")
+    colors = colors_of_mix(rng, 0, 0x11, 40, 20)
     pixels = [colors[number // 6 % 40] for number in range(256)]
     result = case.cu(pixels, qp=20)
-    require(result.palette_coded, "one-row CU is palette-coded")
+    require(result.palette_coded, "one-set CU is palette-coded")
 
     case.note("a 16x16 CU of 22 lattice colors (K = 22, so the table entry after its palette stays unused), "
               "then a 16x16 CU whose bins in pass order are a seed, eight colors within the limit of it and a "
@@ -706,11 +715,11 @@ def cluster_run():
     result = case.cu(blocks(16, colors + colors[:10], 4, 2), qp=20)
     require(len(result.palette) == 22, "22-entry palette")
     chain = []
-    row = 0x20
+    mix = 0x20
     for target in [join_color(100, 40, 40)] + [join_color(118, 40, 40)] * 8 + [join_color(136, 40, 40)]:
-        color = color_at(0, range(row, row + 6), target, 16, exclude=chain)
+        color = color_at(0, range(mix, mix + 6), target, 16, exclude=chain)
         chain.append(color)
-        row = home_row(color) + 1
+        mix = color_mix(color) + 1
     seed, middle, last = chain[0], chain[1:9], chain[9]
     require(all(sad(color, seed) <= 22 and sad(color, last) <= 22 for color in middle) and sad(seed, last) > 28,
             "chain distances")
@@ -719,31 +728,28 @@ def cluster_run():
     result = case.cu(pixels, qp=20)
     require(len(result.palette) == 2, "chain palette")
 
-    case.note("a 16x16 CU of one color on home row 0x40 of bank 3, which leaves that color in row 0x40 of the "
-              "bank macro, then a 16x16 CU with a beat that holds, for bank 3, a color that probes past an "
-              "earlier color of its home row, a new color that takes row 0x40 in way 3 (the other ways are in "
-              "use) and the first CU's color right behind it, which must step over row 0x40 without reading "
-              "the stale copy")
+    case.note("a 16x16 CU of two colors, then a 16x16 CU of six colors with a beat that holds three new colors, "
+              "the last of them the first CU's second color, and a known one")
     paper = join_color(248, 248, 248)
-    owner, returning = colors_on_row(rng, 3, 0x40, 2, 150)
+    owner, returning = colors_of_mix(rng, 3, 0x40, 2, 150)
     chosen = [paper, owner, returning]
-    for row in (0x90, 0x90, 0xC0):
-        candidates = colors_on_row(rng, 3, row, 8, 0)
+    for mix in (0x90, 0x90, 0xC0):
+        candidates = colors_of_mix(rng, 3, mix, 8, 0)
         chosen.append(next(color for color in candidates if all(sad(color, other) > 100 for other in chosen)))
-    earlier, prober, filler = chosen[3:]
-    require(hash_bank(paper) == 0 and all(sad(first, second) > 100 for first in chosen for second in chosen
-                                          if first != second), "stale row colors")
+    earlier, arriving, filler = chosen[3:]
+    require(all(sad(first, second) > 100 for first in chosen for second in chosen if first != second),
+            "six far colors")
     pixels = solid(16, paper)
     pixels[4:40] = [returning] * 36
     case.cu(pixels, qp=20)
     pixels = solid(16, paper)
     pixels[0] = earlier
     pixels[4] = filler
-    pixels[40:44] = [prober, owner, returning, paper]
+    pixels[40:44] = [arriving, owner, returning, paper]
     pixels[100:120] = [owner] * 20
     pixels[140:160] = [returning] * 20
     result = case.cu(pixels, qp=20)
-    require(len(result.palette) == 6, "stale row palette")
+    require(len(result.palette) == 6, "six-color palette")
 
     case.drain()
     case.note("after a drain, CLUSTER_LIMIT = 8")
@@ -817,12 +823,12 @@ def framing_run():
     case.cu(gradient(32, join_color(0, 0, 50), (4, 0, 0), (0, 4, 0), cell=4), qp=24, stray_first=(255,))
     case.cu(text_picture(rng, 16, white, [ink], 3), qp=20, slice_start=True, stray_first=(1,))
 
-    case.note("normal 16x16 and 32x32 CUs, then a drain and reads of STATUS (10 records, K = 6) and ERRORS "
+    case.note("normal 16x16 and 32x32 CUs, then a drain and reads of STATUS (10 records, K = 7) and ERRORS "
               "(4 framing errors)")
     case.cu(text_picture(rng, 16, white, [ink, other], 6), qp=20)
     case.cu(gradient(32, join_color(100, 0, 0), (3, 3, 0), (0, 0, 0)), qp=24)
     case.drain()
-    require(case.read(ADDRESS_STATUS) == (6 << 17) | 10, "framing STATUS")
+    require(case.read(ADDRESS_STATUS) == (7 << 17) | 10, "framing STATUS")
     require(case.read(ADDRESS_ERRORS) == 4, "framing ERRORS")
     return case
 

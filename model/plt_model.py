@@ -22,8 +22,6 @@ DEFAULT_SETTINGS = Settings()
 
 ESCAPE = 32
 COUNT_LIMIT = 1023
-BANKS = 4
-ROWS = 256
 MAX_COLORS = 256
 DISTANCE_LIMIT = 765
 PREDICTOR_LIMIT = 64
@@ -94,41 +92,25 @@ def nearest(color, table):
 
 # HISTOGRAM
 
-def hash_bank(color):
-    red, green, blue = split_color(color)
-    return (red ^ green ^ blue) & 0x3
-
-
-def home_row(color):
-    red, green, blue = split_color(color)
-    red_swapped = ((red & 0x0F) << 4) | (red >> 4)
-    green_rotated = ((green << 2) & 0xFF) | (green >> 6)
-    return red_swapped ^ green_rotated ^ blue
-
-
 def count_colors(pixels):
-    banks = [[None] * ROWS for _ in range(BANKS)]
-    place = {}
+    bins = []
+    entry_of = {}
     overflow = False
     for color in pixels:
-        if color in place:
-            bank, row = place[color]
-            banks[bank][row][1] = min(banks[bank][row][1] + 1, COUNT_LIMIT)
+        if color in entry_of:
+            entry = bins[entry_of[color]]
+            entry[1] = min(entry[1] + 1, COUNT_LIMIT)
             continue
-        if len(place) == MAX_COLORS:
+        if len(bins) == MAX_COLORS:
             overflow = True
             continue
-        bank = hash_bank(color)
-        row = home_row(color)
-        while banks[bank][row] is not None:
-            row = (row + 1) % ROWS
-        banks[bank][row] = [color, 1]
-        place[color] = (bank, row)
-    return banks, overflow
+        entry_of[color] = len(bins)
+        bins.append([color, 1])
+    return bins, overflow
 
 
-def pass_order(banks):
-    return [(entry[0], entry[1]) for bank in banks for entry in bank if entry is not None]
+def pass_order(bins):
+    return [(color, count) for color, count in bins]
 
 
 # CLUSTERING
@@ -447,11 +429,11 @@ def encode_cu(pixels, tag, predictor):
     width = 32 if tag.size32 else 16
     settings = tag.settings
 
-    banks, overflow = count_colors(pixels)
+    bins, overflow = count_colors(pixels)
     if tag.framing_error or overflow:
         return not_coded_result(tag, overflow, predictor)
 
-    palette = derive_palette(pass_order(banks), settings)
+    palette = derive_palette(pass_order(bins), settings)
     indices = assign_indices(pixels, palette, settings.escape_limit)
     horizontal, vertical_transitions = count_transitions(indices, width)
     vertical = choose_vertical(horizontal, vertical_transitions)

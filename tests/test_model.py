@@ -28,8 +28,6 @@ from plt_model import (  # noqa: E402
     encode_cu,
     escape_value,
     exp_golomb_bits,
-    hash_bank,
-    home_row,
     join_color,
     match_predictor,
     next_predictor,
@@ -66,25 +64,21 @@ def test_escape_value_packs_nine_bit_components():
 
 # HISTOGRAM
 
-def test_hash_of_known_colors():
-    assert hash_bank(join_color(0x12, 0x34, 0x56)) == 0
-    assert home_row(join_color(0x12, 0x34, 0x56)) == 0xA7
-    assert hash_bank(join_color(200, 200, 200)) == 0
-    assert home_row(join_color(200, 200, 200)) == 0x67
-    assert hash_bank(join_color(3, 0, 0)) == 3
-    assert home_row(join_color(3, 0, 0)) == 0x30
+def test_bins_in_first_appearance_order():
+    first, second, third = join_color(9, 9, 9), join_color(200, 10, 10), join_color(10, 200, 10)
+    bins, overflow = count_colors([second, first, second, third, first, second])
+    assert not overflow
+    assert pass_order(bins) == [(second, 3), (first, 2), (third, 1)]
 
 
 def test_shared_home_row_is_palette_coded():
     colors = [join_color(0x00, 0x00, 0x40), join_color(0x40, 0x00, 0x44), join_color(0x80, 0x00, 0x48),
               join_color(0xC0, 0x00, 0x4C), join_color(0x00, 0xC3, 0x4F), join_color(0x40, 0xC3, 0x4B),
               join_color(0x80, 0xC3, 0x47), join_color(0xC0, 0xC3, 0x43)]
-    assert all(hash_bank(color) == 0 and home_row(color) == 0x40 for color in colors)
-
     pixels = [color for color in colors for _ in range(32)]
-    banks, overflow = count_colors(pixels)
+    bins, overflow = count_colors(pixels)
     assert not overflow
-    assert [banks[0][0x40 + number] for number in range(8)] == [[color, 32] for color in colors]
+    assert bins == [[color, 32] for color in colors]
 
     result = encode_cu(pixels, CuTag(False, 10, True), [])
     assert result.palette_coded
@@ -106,8 +100,8 @@ def test_257_colors_not_palette_coded():
 
 
 def test_count_saturates():
-    banks, _ = count_colors([0x5A5A5A] * 1024)
-    assert pass_order(banks) == [(0x5A5A5A, 1023)]
+    bins, _ = count_colors([0x5A5A5A] * 1024)
+    assert pass_order(bins) == [(0x5A5A5A, 1023)]
 
 
 # CLUSTERING
@@ -116,8 +110,7 @@ def test_seed_rule_puts_third_color_in_entry_0():
     c0 = join_color(0, 0, 0)
     c1 = join_color(200, 200, 200)
     c2 = join_color(3, 0, 0)
-    banks, _ = count_colors([c0, c1, c2])
-    bins = pass_order(banks)
+    bins = pass_order(count_colors([c0, c1, c2])[0])
     assert bins == [(c0, 1), (c1, 1), (c2, 1)]
 
     seeds, accumulators = cluster_pass_one(bins, 8, 32)
@@ -140,8 +133,8 @@ def test_pass_two_entry_without_colors_is_dropped():
 
 def test_dropped_entry_in_a_whole_cu():
     pixels = [red_only(32)] + [red_only(24)] * 253 + [red_only(21), red_only(26)]
-    banks, _ = count_colors(pixels)
-    assert pass_order(banks) == [(red_only(32), 1), (red_only(24), 253), (red_only(21), 1), (red_only(26), 1)]
+    bins, _ = count_colors(pixels)
+    assert pass_order(bins) == [(red_only(32), 1), (red_only(24), 253), (red_only(21), 1), (red_only(26), 1)]
 
     tag = CuTag(False, 4, True, sequence=7, settings=replace(DEFAULT_SETTINGS, cluster_limit=10))
     result = encode_cu(pixels, tag, [0x123456])
