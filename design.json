@@ -5,10 +5,10 @@
     "rtl/ellsworth_plt.sv",
     "rtl/plt_accumulator.sv",
     "rtl/plt_apb.sv",
-    "rtl/plt_bank_queue.sv",
     "rtl/plt_clock_gate.sv",
     "rtl/plt_clock_mux.sv",
     "rtl/plt_cluster.sv",
+    "rtl/plt_color_table.sv",
     "rtl/plt_cu_buffer.sv",
     "rtl/plt_distance_array.sv",
     "rtl/plt_distance_unit.sv",

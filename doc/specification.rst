@@ -123,11 +123,35 @@ palette-coded, ingest waits for the run unit to finish and the rotation returns 
 Histogram rate
 ~~~~~~~~~~~~~~
 
-A bank is a single-port SRAM, so a read-modify-write takes two cycles of its port. Equal colors within a
-beat are merged, each bank has its own queue so that a beat does not wait for the slowest bank, and each
-bank keeps a small write-back cache of recent colors in flops. A color that hits the cache is counted in
-flops, and a bin is written only on eviction and at the end of the CU. A row held by the cache counts as
-occupied. The rows are fixed at allocation, which follows pixel order, so evictions do not move colors.
+Equal colors within a beat are merged into one item at the first pixel's position, with a count of 1 to 4.
+The bin colors sit in a table of 256 entries in flops, each with a valid bit. Two lookup ports compare one
+item each with every valid entry, so the items of a beat are looked up two at a time in pixel order. A beat
+of one or two items takes one cycle and a beat of three or four takes two, so a CU of 1,024 pixels is
+counted in at most 512 cycles plus the pipeline, whatever its colors.
+
+The lookup is pipelined in three stages:
+
+- Lookup. Each port's item is compared with every valid entry, and the matches of each group of 16 entries
+  are registered.
+- Decide. The group matches are encoded into a hit and an entry. An item that misses takes the next entry,
+  port 0 before port 1.
+- Write. New entries are written to the table, and every item updates a bank.
+
+Entries in the decide and write stages are not in the table yet, so each item is also compared with the
+items in those stages and takes their entry on a match. Back-to-back items of a new color therefore share
+one entry.
+
+The counts are kept in the four 256x34 banks. Row e of each bank holds the color of entry e and a partial
+count that saturates at 1,023. The item of port p updates bank 2p + phase, where the phase changes every
+cycle, so each bank takes at most one update every other cycle. It reads the row in one cycle and writes
+the sum in the next, and the two never collide. A touched flag for each bank and entry (1,024 flops) tells
+whether the row holds this CU's count, and an untouched row is written with the item's count without a
+read. The flags and the table's valid bits are cleared on release. ``count_done`` follows ``cu_end`` once
+the last write has landed.
+
+A pass reads row e of all four banks in one cycle, for e from 0 up to the last entry taken. The bin is the
+color of a touched bank and the sum of the touched partial counts, saturated at 1,023. Bins leave one a
+cycle, three cycles after ``pass_start`` for the first, and the pass ends the cycle after the last bin.
 
 Worst-case interval
 ~~~~~~~~~~~~~~~~~~~
@@ -196,8 +220,9 @@ Units
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
 the frozen RTL gives 70,734 (run p1), against about 50,000 in the first estimate. The planned size is
-therefore about 71,000 cells. The histogram (four bank engines with their caches and queues) and the
-clustering unit (32 distance units, the fix-up, accumulators and dividers) take about 26,000 cells each.
+therefore about 71,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
+dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 34,000 cells, 8,300 of
+them flops, with 6,400 flops in the color table and 1,024 touched flags.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +234,7 @@ clustering unit (32 distance units, the fix-up, accumulators and dividers) take 
    * - ``plt_cu_buffer``
      - two 256x128 macros, port priority
    * - ``plt_histogram``
-     - four 256x34 banks, merge, queues, write-back cache, pass reads
+     - merge, color table and lookup, four 256x34 banks with touched flags, pass reads
    * - ``plt_distance_array``
      - 32 distance units and the minimum tree
    * - ``plt_cluster``

@@ -520,6 +520,16 @@ def basic_run():
     case.cu(gradient(16, join_color(0, 100, 200), (5, 3, -2), (4, -3, 2)), qp=12)
     case.cu(text, qp=25)
     case.drain()
+
+    case.note("a 32x32 CU of one color with an idle cycle after every beat, so that every beat meets the "
+              "histogram in the same bank phase and the count saturates in one bank; then a drain")
+    flat = join_color(70, 170, 120)
+    results_before = len(case.block.results)
+    for number in range(256):
+        case.beat([flat] * 4, number == 0, True, False, 32)
+        case.idle(1)
+    require(case.block.results[results_before].palette == [flat], "paced solid CU palette")
+    case.drain()
     return case
 
 

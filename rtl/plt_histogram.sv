@@ -1,7 +1,5 @@
-// Color histogram of one CU in four hashed banks, with the pass port for clustering.
-module plt_histogram
-  import plt_pkg::*;
-(
+// Color histogram of one CU, with bins in order of first appearance and the pass port for clustering.
+module plt_histogram (
   input  logic clk,
   input  logic reset,
 
@@ -22,19 +20,20 @@ module plt_histogram
   input  logic release_bins
 );
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int LEVEL_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam int BANKS = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     HIST_FREE,
     HIST_COUNT,
-    HIST_FLUSH,
     HIST_FULL,
     HIST_PASS
   } hist_state_t;
 
   hist_state_t state;
   logic ending;
+  logic release_seen;
+  logic clear;
+  logic counting_idle;
 
   // BEAT STAGE
   logic beat_stage_valid;
@@ -45,109 +44,78 @@ module plt_histogram
   logic [95:0] spare_data;
   logic [1:0] held_beats;
 
-  logic [23:0] pixel_color [4];
-  logic [7:0] pixel_red [4];
-  logic [7:0] pixel_green [4];
-  logic [7:0] pixel_blue [4];
-  logic [1:0] pixel_bank [4];
-  logic [7:0] pixel_home [4];
   logic [3:0] pixel_equal [4];
   logic [3:0] pixel_first;
   logic [2:0] pixel_count [4];
-  logic [3:0] bank_select [4];
-  logic [2:0] beat_items [4];
+  logic [1:0] pixel_slot [4];
+  logic [2:0] beat_items;
+  logic [3:0][23:0] slot_color;
+  logic [3:0][2:0] slot_count;
 
   // ITEM STAGE
-  logic item_stage_valid;
+  logic item_valid;
+  logic item_second;
+  logic [2:0] item_total;
   logic [3:0][23:0] item_color;
-  logic [3:0][7:0] item_row;
   logic [3:0][2:0] item_count;
-  logic [3:0] item_select [4];
-  logic [3:0] item_done [4];
-  logic [3:0] item_pending [4];
-  logic [1:0] first_item [4];
-  logic [1:0] second_item [4];
-  logic [1:0] pending_items [4];
-  logic [3:0] queue_room_one;
-  logic [3:0] queue_room_two;
-  logic [2:0] pending_left [4];
-  logic [3:0][1:0] push_items;
-  logic [3:0] item_pushed [4];
-  logic [23:0] first_color [4];
-  logic [7:0] first_row [4];
-  logic [2:0] first_count [4];
-  logic [23:0] second_color [4];
-  logic [7:0] second_row [4];
-  logic [2:0] second_count [4];
-  logic item_stage_advance;
-  logic [3:0] bank_finishing;
+  logic item_done;
+  logic [1:0] port_valid;
+  logic [1:0][23:0] port_color;
+  logic [1:0][2:0] port_count;
 
-  // BANKS
-  logic [3:0][LEVEL_BITS-1:0] queue_level;
-  logic [3:0] head_valid;
-  logic [3:0][23:0] head_color;
-  logic [3:0][7:0] head_row;
-  logic [3:0][2:0] head_count;
-  logic [3:0] head_take;
-  logic [3:0] bank_busy;
-  logic [3:0] bank_dirty;
-  logic [3:0] bank_allocate;
-  logic [3:0] bank_full;
-  logic [3:0] bank_scan_read;
-  logic [3:0][23:0] bank_read_color;
-  logic [3:0][9:0] bank_read_count;
-  logic [3:0][15:0] bank_group_word;
-  logic [3:0][15:0] bank_group_any;
-  logic scanning;
+  // LOOKUP STAGE
+  logic [1:0] look_valid;
+  logic [1:0][23:0] look_color;
+  logic [1:0][2:0] look_count;
+  logic [1:0][1:0] look_same_decide;
+  logic [1:0][1:0] look_same_write;
 
-  logic [3:0] allocated;
-  logic [3:0] full_seen;
-  logic [9:0] distinct;
-  logic [2:0] allocated_sum;
+  // DECIDE STAGE
+  logic [1:0] decide_valid;
+  logic [1:0][23:0] decide_color;
+  logic [1:0][2:0] decide_count;
+  logic [1:0][1:0] same_decide;
+  logic [1:0][1:0] same_write;
+  logic [1:0] table_hit;
+  logic [1:0][7:0] table_entry;
+  logic [1:0] known;
+  logic [1:0][7:0] known_entry;
+  logic [1:0] miss;
+  logic [1:0][7:0] decide_entry;
+  logic [1:0] allocated;
+  logic [9:0] distinct_after;
+  logic [8:0] distinct;
   logic overflow_flag;
   logic overflow_set;
-  logic drop;
-  logic flush;
-  logic clear;
-  logic release_seen;
-  logic counting_idle;
-  logic flush_done;
+  logic keep;
 
-  // PASS SCAN
-  logic [63:0] group_any;
-  logic scan_running;
-  logic [63:0] search_left;
-  logic [63:0] search_lowest;
-  logic [3:0][15:0] search_chunk;
-  logic [3:0][15:0] search_chunk_lowest;
-  logic [3:0] search_chunk_any;
-  logic [3:0] search_chunk_first;
-  logic search_found;
-  logic [5:0] search_group;
-  logic next_valid;
-  logic [5:0] next_group;
-  logic next_load;
-  logic [15:0] group_bits;
-  logic [5:0] group_index;
-  logic [15:0] lowest_bit;
-  logic [3:0] lowest_index;
-  logic [15:0] bits_left;
-  logic bits_last;
-  logic [15:0] take_word;
-  logic word_valid;
-  logic [15:0] word_bits;
-  logic [5:0] word_index;
-  logic word_load;
-  logic group_take;
-  logic scan_emit;
-  logic scan_read;
-  logic [9:0] scan_address;
-  logic data_pending;
-  logic [1:0] data_bank;
-  logic scan_idle;
+  // WRITE STAGE
+  logic [1:0] write_valid;
+  logic [1:0] write_new;
+  logic [1:0][7:0] write_entry;
+  logic [1:0][23:0] write_color;
+  logic [1:0][2:0] write_count;
+  logic [1:0][7:0] retired_entry;
+  logic bank_phase;
+
+  // BANKS
+  logic [BANKS-1:0] bank_update;
+  logic [BANKS-1:0] bank_busy;
+  logic [BANKS-1:0] bank_touched;
+  logic [BANKS-1:0][23:0] bank_color;
+  logic [BANKS-1:0][9:0] bank_count;
+
+  // PASS
+  logic pass_running;
+  logic [7:0] pass_entry;
+  logic pass_last;
+  logic pass_data_valid;
+  logic [1:0] pass_tail;
+  logic [23:0] sum_color;
+  logic [11:0] sum_count;
 
   // STATE
-  // The release is registered before it fans out to every bin
+  // The release is registered before it fans out to every entry and bank row
   always_ff @(posedge clk) begin
     if (reset) begin
       release_seen <= 1'b0;
@@ -157,9 +125,7 @@ module plt_histogram
   end
 
   assign clear = release_seen;
-  assign counting_idle = !beat_stage_valid & !spare_valid & !item_stage_valid & (overflow_flag | ((queue_level == '0) & (head_valid == 4'b0) & (bank_busy == 4'b0)));
-  assign flush_done = (overflow_flag | (bank_dirty == 4'b0)) & (allocated == 4'b0) & (full_seen == 4'b0);
-  assign flush = (state == HIST_FLUSH);
+  assign counting_idle = !beat_stage_valid & !spare_valid & !item_valid & (look_valid == 2'b0) & (decide_valid == 2'b0) & (write_valid == 2'b0) & (bank_busy == '0);
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -179,11 +145,6 @@ module plt_histogram
             ending <= 1'b1;
           end
           if (ending & counting_idle) begin
-            state <= HIST_FLUSH;
-          end
-        end
-        HIST_FLUSH: begin
-          if (flush_done) begin
             state <= HIST_FULL;
             count_done <= 1'b1;
             ending <= 1'b0;
@@ -212,7 +173,7 @@ module plt_histogram
   // Two beat registers let ready come from a flop: it is granted while at most one beat is
   // held after this cycle.
   assign beat_accept = beat_valid & beat_ready;
-  assign beat_stage_advance = !item_stage_valid | item_stage_advance;
+  assign beat_stage_advance = !item_valid | item_done;
   assign held_beats = 2'(beat_stage_valid) + 2'(spare_valid) + 2'(beat_accept) - 2'(beat_stage_valid & beat_stage_advance);
 
   always_ff @(posedge clk) begin
@@ -240,25 +201,19 @@ module plt_histogram
     end
   end
 
-  // HASH AND MERGE
-  // Equal colors of a beat become one item at the first pixel's position
+  // MERGE
+  // Equal colors of a beat become one item at the first pixel's position, and the items are
+  // packed into slots in pixel order
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      pixel_color[i] = beat_color[i];
-      pixel_red[i] = pixel_color[i][23:16];
-      pixel_green[i] = pixel_color[i][15:8];
-      pixel_blue[i] = pixel_color[i][7:0];
-      pixel_bank[i] = pixel_red[i][1:0] ^ pixel_green[i][1:0] ^ pixel_blue[i][1:0];
-      pixel_home[i] = {pixel_red[i][3:0], pixel_red[i][7:4]} ^ {pixel_green[i][5:0], pixel_green[i][7:6]} ^ pixel_blue[i];
-    end
-    for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        pixel_equal[i][j] = (pixel_color[i] == pixel_color[j]);
+        pixel_equal[i][j] = (beat_color[i] == beat_color[j]);
       end
     end
     for (int i = 0; i < 4; i++) begin
       pixel_first[i] = 1'b1;
       pixel_count[i] = 3'd1;
+      pixel_slot[i] = 2'd0;
       for (int j = 0; j < 4; j++) begin
         if ((j < i) & pixel_equal[i][j]) begin
           pixel_first[i] = 1'b0;
@@ -268,317 +223,272 @@ module plt_histogram
         end
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      beat_items[b] = 3'd0;
+    for (int i = 1; i < 4; i++) begin
+      pixel_slot[i] = pixel_slot[i-1] + 2'(pixel_first[i-1]);
+    end
+    beat_items = 3'(pixel_first[0]) + 3'(pixel_first[1]) + 3'(pixel_first[2]) + 3'(pixel_first[3]);
+    for (int k = 0; k < 4; k++) begin
+      slot_color[k] = 24'd0;
+      slot_count[k] = 3'd0;
       for (int i = 0; i < 4; i++) begin
-        bank_select[b][i] = pixel_first[i] & (pixel_bank[i] == 2'(b));
-        beat_items[b] = beat_items[b] + 3'(bank_select[b][i]);
+        if (pixel_first[i] & (pixel_slot[i] == 2'(k))) begin
+          slot_color[k] = slot_color[k] | beat_color[i];
+          slot_count[k] = slot_count[k] | pixel_count[i];
+        end
       end
     end
   end
 
   // ITEM STAGE
-  // Each bank queue takes up to two of the beat's items a cycle, on its own. The beat moves on
-  // once every bank has taken its items.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      item_pending[b] = item_select[b] & ~item_done[b];
-      first_item[b] = 2'd0;
-      second_item[b] = 2'd0;
-      for (int i = 3; i >= 0; i--) begin
-        if (item_pending[b][i]) begin
-          second_item[b] = first_item[b];
-          first_item[b] = 2'(i);
-        end
-      end
-      pending_items[b] = (pending_left[b] >= 3'd2) ? 2'd2 : 2'(pending_left[b]);
-      if (!item_stage_valid) begin
-        push_items[b] = 2'd0;
-      end else if ((pending_items[b] == 2'd2) & queue_room_two[b]) begin
-        push_items[b] = 2'd2;
-      end else if ((pending_items[b] != 2'd0) & queue_room_one[b]) begin
-        push_items[b] = 2'd1;
-      end else begin
-        push_items[b] = 2'd0;
-      end
-      item_pushed[b] = 4'd0;
-      if (push_items[b] != 2'd0) begin
-        item_pushed[b] = item_pushed[b] | (4'd1 << first_item[b]);
-      end
-      if (push_items[b] == 2'd2) begin
-        item_pushed[b] = item_pushed[b] | (4'd1 << second_item[b]);
-      end
-      first_color[b] = item_color[first_item[b]];
-      first_row[b] = item_row[first_item[b]];
-      first_count[b] = item_count[first_item[b]];
-      second_color[b] = item_color[second_item[b]];
-      second_row[b] = item_row[second_item[b]];
-      second_count[b] = item_count[second_item[b]];
-    end
-  end
+  // The lookup takes two items a cycle in slot order, so a beat of three or four items holds the
+  // stage for a second cycle. Beats after an overflow carry no items.
+  assign item_done = item_valid & (item_second | (item_total <= 3'd2));
 
-  // A bank is done with the beat when its queue takes all of its items left. The number left
-  // is kept in a flop for each bank.
   always_comb begin
-    item_stage_advance = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      bank_finishing[b] = (pending_left[b] == 3'd0)
-                          | ((pending_left[b] == 3'd1) & queue_room_one[b])
-                          | ((pending_left[b] == 3'd2) & queue_room_two[b]);
-      if (!bank_finishing[b]) begin
-        item_stage_advance = 1'b0;
-      end
+    if (item_second) begin
+      port_valid[0] = item_valid & (item_total >= 3'd3);
+      port_valid[1] = item_valid & (item_total == 3'd4);
+      port_color = {item_color[3], item_color[2]};
+      port_count = {item_count[3], item_count[2]};
+    end else begin
+      port_valid[0] = item_valid & (item_total >= 3'd1);
+      port_valid[1] = item_valid & (item_total >= 3'd2);
+      port_color = {item_color[1], item_color[0]};
+      port_count = {item_count[1], item_count[0]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
-      item_stage_valid <= 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        item_done[b] <= 4'd0;
-        pending_left[b] <= 3'd0;
-      end
+      item_valid <= 1'b0;
+      item_second <= 1'b0;
+      item_total <= 3'd0;
+    end else if (beat_stage_advance) begin
+      item_valid <= beat_stage_valid;
+      item_second <= 1'b0;
+      item_total <= overflow_flag ? 3'd0 : beat_items;
     end else begin
-      if (beat_stage_advance) begin
-        item_stage_valid <= beat_stage_valid;
-      end
-      for (int b = 0; b < 4; b++) begin
-        if (beat_stage_advance) begin
-          item_done[b] <= 4'd0;
-          pending_left[b] <= (overflow_flag | !beat_stage_valid) ? 3'd0 : beat_items[b];
-        end else begin
-          item_done[b] <= item_done[b] | item_pushed[b];
-          pending_left[b] <= pending_left[b] - 3'(push_items[b]);
-        end
-      end
+      item_second <= 1'b1;
     end
   end
 
-  // Beats after an overflow carry no items
   always_ff @(posedge clk) begin
-    if (beat_stage_advance) begin
-      item_color <= beat_color;
-      for (int i = 0; i < 4; i++) begin
-        item_row[i] <= pixel_home[i];
-        item_count[i] <= pixel_count[i];
-        item_select[i] <= overflow_flag ? 4'd0 : bank_select[i];
+    if (beat_stage_advance & beat_stage_valid) begin
+      item_color <= slot_color;
+      item_count <= slot_count;
+    end
+  end
+
+  // LOOKUP STAGE
+  // Entries decided or being written are not yet in the table, so each item is also compared with
+  // the items of both later stages.
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
+      look_valid <= 2'b0;
+    end else begin
+      look_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (port_valid[p]) begin
+        look_color[p] <= port_color[p];
+        look_count[p] <= port_count[p];
       end
     end
   end
 
-  // BANKS
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    plt_bank_queue #(
-      .DEPTH(QUEUE_DEPTH)
-    ) u_queue (
-      .clk(clk),
-      .reset(reset),
-      .clear(drop),
-      .push_items(push_items[b]),
-      .push_color({second_color[b], first_color[b]}),
-      .push_row({second_row[b], first_row[b]}),
-      .push_count({second_count[b], first_count[b]}),
-      .level(queue_level[b]),
-      .room_one(queue_room_one[b]),
-      .room_two(queue_room_two[b]),
-      .head_valid(head_valid[b]),
-      .head_color(head_color[b]),
-      .head_row(head_row[b]),
-      .head_count(head_count[b]),
-      .pop(head_take[b])
-    );
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        look_same_decide[p][q] = decide_valid[q] & (look_color[p] == decide_color[q]);
+        look_same_write[p][q] = write_valid[q] & (look_color[p] == write_color[q]);
+      end
+    end
+  end
 
-    plt_histogram_bank u_bank (
-      .clk(clk),
-      .reset(reset),
-      .item_valid(head_valid[b]),
-      .item_color(head_color[b]),
-      .item_row(head_row[b]),
-      .item_count(head_count[b]),
-      .item_take(head_take[b]),
-      .drop(drop),
-      .flush(flush),
-      .clear(clear),
-      .busy(bank_busy[b]),
-      .dirty(bank_dirty[b]),
-      .allocate(bank_allocate[b]),
-      .bank_full(bank_full[b]),
-      .scanning(scanning),
-      .scan_group(next_group[3:0]),
-      .group_word(bank_group_word[b]),
-      .group_any(bank_group_any[b]),
-      .scan_read(bank_scan_read[b]),
-      .scan_row(scan_address[7:0]),
-      .read_color(bank_read_color[b]),
-      .read_count(bank_read_count[b])
-    );
+  plt_color_table u_table (
+    .clk(clk),
+    .reset(reset),
+    .clear(clear),
+    .look_valid(look_valid),
+    .look_color(look_color),
+    .hit(table_hit),
+    .hit_entry(table_entry),
+    .write_valid(write_valid & write_new),
+    .write_entry(write_entry),
+    .write_color(write_color)
+  );
+
+  // DECIDE STAGE
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
+      decide_valid <= 2'b0;
+    end else begin
+      decide_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (look_valid[p]) begin
+        decide_color[p] <= look_color[p];
+        decide_count[p] <= look_count[p];
+        same_decide[p] <= look_same_decide[p];
+        same_write[p] <= look_same_write[p];
+      end
+    end
+  end
+
+  // An item equal to one decided a cycle ahead takes that item's entry, now in the write stage, and
+  // one equal to an item that was being written takes the entry it retired with. A miss takes the
+  // next entry, port 0 first.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      known[p] = 1'b1;
+      if (table_hit[p]) begin
+        known_entry[p] = table_entry[p];
+      end else if (same_decide[p][0]) begin
+        known_entry[p] = write_entry[0];
+      end else if (same_decide[p][1]) begin
+        known_entry[p] = write_entry[1];
+      end else if (same_write[p][0]) begin
+        known_entry[p] = retired_entry[0];
+      end else if (same_write[p][1]) begin
+        known_entry[p] = retired_entry[1];
+      end else begin
+        known[p] = 1'b0;
+        known_entry[p] = table_entry[p];
+      end
+      miss[p] = decide_valid[p] & !known[p];
+    end
+    allocated = miss;
+    decide_entry[0] = known[0] ? known_entry[0] : distinct[7:0];
+    decide_entry[1] = known[1] ? known_entry[1] : distinct[7:0] + 8'(miss[0]);
+    distinct_after = 10'(distinct) + 10'(allocated[0]) + 10'(allocated[1]);
   end
 
   // DISTINCT COLORS
-  // Allocations are counted a cycle late, and the flush waits for the count to settle. A probe
-  // that goes round a full bank has found the 257th color as well.
-  assign allocated_sum = 3'(allocated[0]) + 3'(allocated[1]) + 3'(allocated[2]) + 3'(allocated[3]);
-
-  assign overflow_set = ((distinct + 10'(allocated_sum)) > 10'd256) | (full_seen != 4'b0);
+  assign overflow_set = (distinct_after > 10'd256);
+  assign keep = !overflow_flag & !overflow_set;
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
-      allocated <= 4'b0;
-      full_seen <= 4'b0;
-      distinct <= 10'd0;
+      distinct <= 9'd0;
       overflow_flag <= 1'b0;
     end else begin
-      allocated <= bank_allocate & {4{!overflow_flag}};
-      full_seen <= bank_full & {4{!overflow_flag}};
-      distinct <= distinct + 10'(allocated_sum);
+      if (keep) begin
+        distinct <= distinct_after[8:0];
+      end
       if (overflow_set) begin
         overflow_flag <= 1'b1;
       end
     end
   end
 
-  // Banks and queues are emptied after an overflow and on a release, from a flop of its own
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drop <= 1'b0;
-    end else begin
-      drop <= release_bins | (!clear & (overflow_flag | overflow_set));
-    end
-  end
-
   assign overflow = overflow_flag;
 
-  // PASS SCAN
-  // Occupied bins are found a group of 16 at a time. The search picks the next non-empty group,
-  // the group word is fetched through the banks a cycle later, and the last stage takes the
-  // lowest set bit of the word it holds, one bin a cycle.
-  assign scanning = scan_running;
-  assign group_any = bank_group_any;
+  // WRITE STAGE
+  // New entries are written to the table, and every item updates the bank of its port and the
+  // cycle's phase, so each bank takes an update every other cycle.
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
+      write_valid <= 2'b0;
+      bank_phase <= 1'b0;
+    end else begin
+      write_valid <= decide_valid & {2{keep}};
+      bank_phase <= !bank_phase;
+    end
+  end
 
-  // Non-empty groups not yet handed on, lowest first
-  always_comb begin
-    search_chunk = search_left;
-    for (int c = 0; c < 4; c++) begin
-      search_chunk_any[c] = |search_chunk[c];
-      search_chunk_lowest[c] = search_chunk[c] & (~search_chunk[c] + 16'd1);
-    end
-    search_chunk_first[0] = search_chunk_any[0];
-    search_chunk_first[1] = search_chunk_any[1] & !search_chunk_any[0];
-    search_chunk_first[2] = search_chunk_any[2] & !(|search_chunk_any[1:0]);
-    search_chunk_first[3] = search_chunk_any[3] & !(|search_chunk_any[2:0]);
-    for (int c = 0; c < 4; c++) begin
-      search_lowest[16 * c +: 16] = search_chunk_lowest[c] & {16{search_chunk_first[c]}};
-    end
-    search_found = |search_chunk_any;
-    search_group = 6'd0;
-    for (int g = 0; g < 64; g++) begin
-      if (search_lowest[g]) begin
-        search_group = 6'(g);
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (decide_valid[p]) begin
+        write_new[p] <= miss[p];
+        write_entry[p] <= decide_entry[p];
+        write_color[p] <= decide_color[p];
+        write_count[p] <= decide_count[p];
+      end
+      if (write_valid[p]) begin
+        retired_entry[p] <= write_entry[p];
       end
     end
   end
 
-  assign lowest_bit = group_bits & (~group_bits + 16'd1);
-  assign bits_left = group_bits & ~lowest_bit;
-  assign scan_emit = scan_running & (group_bits != 16'd0);
+  // BANKS
+  // Bank 2p + phase takes port p's item
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_update[b] = write_valid[b / 2] & (bank_phase == 1'(b % 2));
 
-  // Whether the held group is down to its last bin is kept in a flop, so the hand-over of the
-  // next word does not wait for the bit search
-  assign group_take = scan_running & word_valid & bits_last;
-  assign word_load = scan_running & next_valid & (!word_valid | group_take);
-  assign next_load = scan_running & search_found & (!next_valid | word_load);
-  assign take_word = bank_group_word[next_group[5:4]];
-
-  always_comb begin
-    lowest_index = 4'd0;
-    for (int k = 0; k < 16; k++) begin
-      if (lowest_bit[k]) begin
-        lowest_index = 4'(k);
-      end
-    end
+    plt_histogram_bank u_bank (
+      .clk(clk),
+      .reset(reset),
+      .clear(clear),
+      .update_valid(bank_update[b]),
+      .update_entry(write_entry[b / 2]),
+      .update_color(write_color[b / 2]),
+      .update_count(write_count[b / 2]),
+      .busy(bank_busy[b]),
+      .pass_read(pass_running),
+      .pass_entry(pass_entry),
+      .read_touched(bank_touched[b]),
+      .read_color(bank_color[b]),
+      .read_count(bank_count[b])
+    );
   end
+
+  // PASS
+  // Entry e is read from all four banks in one cycle. The bin is the color of a bank that holds
+  // the entry and the sum of the partial counts, saturated. The pass ends the cycle after its last
+  // bin.
+  assign pass_last = (9'(pass_entry) + 9'd1 == distinct);
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
-      scan_running <= 1'b0;
-      next_valid <= 1'b0;
-      word_valid <= 1'b0;
-      group_bits <= 16'd0;
-      bits_last <= 1'b1;
-      scan_read <= 1'b0;
-      data_pending <= 1'b0;
+      pass_running <= 1'b0;
+      pass_data_valid <= 1'b0;
+      pass_tail <= 2'b0;
       bin_valid <= 1'b0;
       pass_end <= 1'b0;
     end else begin
-      pass_end <= 1'b0;
-      scan_read <= scan_emit;
-      data_pending <= scan_read;
-      bin_valid <= data_pending;
+      pass_data_valid <= pass_running;
+      bin_valid <= pass_data_valid;
+      pass_tail[0] <= pass_running & pass_last;
+      pass_tail[1] <= pass_tail[0];
+      pass_end <= pass_tail[1];
       if ((state == HIST_FULL) & pass_start) begin
-        scan_running <= 1'b1;
-        next_valid <= 1'b0;
-        word_valid <= 1'b0;
-        group_bits <= 16'd0;
-        bits_last <= 1'b1;
-      end else if (scan_running) begin
-        if (next_load) begin
-          next_valid <= 1'b1;
-        end else if (word_load) begin
-          next_valid <= 1'b0;
-        end
-        if (word_load) begin
-          word_valid <= 1'b1;
-        end else if (group_take) begin
-          word_valid <= 1'b0;
-        end
-        if (group_take) begin
-          group_bits <= word_bits;
-          bits_last <= ((word_bits & (word_bits - 16'd1)) == 16'd0);
-        end else if (scan_emit) begin
-          group_bits <= bits_left;
-          bits_last <= ((bits_left & (bits_left - 16'd1)) == 16'd0);
-        end
-        if (scan_idle) begin
-          scan_running <= 1'b0;
-          pass_end <= 1'b1;
-        end
+        pass_running <= (distinct != 9'd0);
+        pass_tail[0] <= (distinct == 9'd0);
+      end else if (pass_running & pass_last) begin
+        pass_running <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if ((state == HIST_FULL) & pass_start) begin
-      search_left <= group_any;
-    end else if (next_load) begin
-      search_left <= search_left & ~search_lowest;
-    end
-    if (next_load) begin
-      next_group <= search_group;
-    end
-    if (word_load) begin
-      word_bits <= take_word;
-      word_index <= next_group;
-    end
-    if (group_take) begin
-      group_index <= word_index;
-    end
-    if (scan_emit) begin
-      scan_address <= {group_index, lowest_index};
-    end
-    if (scan_read) begin
-      data_bank <= scan_address[9:8];
-    end
-    if (data_pending) begin
-      bin_color <= bank_read_color[data_bank];
-      bin_count <= bank_read_count[data_bank];
+      pass_entry <= 8'd0;
+    end else if (pass_running) begin
+      pass_entry <= pass_entry + 8'd1;
     end
   end
 
-  assign scan_idle = !search_found & !next_valid & !word_valid & (group_bits == 16'd0) & !scan_read & !data_pending;
-
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_scan_read[b] = scan_read & (scan_address[9:8] == 2'(b));
+    sum_color = 24'd0;
+    sum_count = 12'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_touched[b]) begin
+        sum_color = sum_color | bank_color[b];
+        sum_count = sum_count + 12'(bank_count[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_data_valid) begin
+      bin_color <= sum_color;
+      bin_count <= (sum_count > 12'd1023) ? 10'h3FF : sum_count[9:0];
     end
   end
 
