@@ -131,27 +131,30 @@ counted in at most 512 cycles plus the pipeline, whatever its colors.
 
 The lookup is pipelined in three stages:
 
-- Lookup. Each port's item is compared with every valid entry, and the matches of each group of 16 entries
-  are registered.
+- Lookup. Each port's item is held in one register for every 32 entries, so that the compares are driven
+  locally. It is compared with every valid entry, and the matches of each group of 16 entries are
+  registered.
 - Decide. The group matches are encoded into a hit and an entry. An item that misses takes the next entry,
   port 0 before port 1.
-- Write. New entries are written to the table, and every item updates a bank.
+- Write. New entries are written to the table, and every item goes to a bank.
 
 Entries in the decide and write stages are not in the table yet, so each item is also compared with the
 items in those stages and takes their entry on a match. Back-to-back items of a new color therefore share
 one entry.
 
 The counts are kept in the four 256x34 banks. Row e of each bank holds the color of entry e and a partial
-count that saturates at 1,023. The item of port p updates bank 2p + phase, where the phase changes every
-cycle, so each bank takes at most one update every other cycle. It reads the row in one cycle and writes
-the sum in the next, and the two never collide. A touched flag for each bank and entry (1,024 flops) tells
-whether the row holds this CU's count, and an untouched row is written with the item's count without a
-read. The flags and the table's valid bits are cleared on release. ``count_done`` follows ``cu_end`` once
-the last write has landed.
+count that saturates at 1,023. The item of port p goes to bank 2p + phase, where the phase changes every
+cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag in
+the cycle after the decision, reads the row in the next cycle and writes the sum in the one after, so its
+reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
+macro enable comes from a flop. There is a touched flag for each bank and entry (1,024 flops), and an
+untouched row is written with the item's count without a read. The flags and the table's valid bits are
+cleared on release. ``count_done`` follows ``cu_end`` once the last write has landed.
 
-A pass reads row e of all four banks in one cycle, for e from 0 up to the last entry taken. The bin is the
-color of a touched bank and the sum of the touched partial counts, saturated at 1,023. Bins leave one a
-cycle, three cycles after ``pass_start`` for the first, and the pass ends the cycle after the last bin.
+A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. The bank
+outputs are gathered into flops, and in the next cycle the bin is formed from the color of a touched bank
+and the sum of the touched partial counts, saturated at 1,023. The first bin leaves five cycles after
+``pass_start``, the others follow one a cycle, and the pass ends the cycle after the last bin.
 
 Worst-case interval
 ~~~~~~~~~~~~~~~~~~~
@@ -221,8 +224,8 @@ Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock m
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
 the frozen RTL gives 70,734 (run p1), against about 50,000 in the first estimate. The planned size is
 therefore about 71,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
-dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 34,000 cells, 8,300 of
-them flops, with 6,400 flops in the color table and 1,024 touched flags.
+dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 35,000 cells, 8,800 of
+them flops, with 6,900 flops in the color table and its lookup registers and 1,024 touched flags.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,8 @@ module plt_color_table (
   input  logic reset,
   input  logic clear,
 
-  input  logic [1:0] look_valid,
-  input  logic [1:0][23:0] look_color,
+  input  logic [1:0] search_valid,
+  input  logic [1:0][23:0] search_color,
   output logic [1:0] hit,
   output logic [1:0][7:0] hit_entry,
 
@@ -16,6 +16,8 @@ module plt_color_table (
 
   localparam int ENTRIES = 256;
   localparam int GROUPS = 16;
+  localparam int COPIES = 8;
+  localparam int COPY_ENTRIES = ENTRIES / COPIES;
 
   function automatic logic [3:0] encode_one_hot(input logic [15:0] bits);
     logic [3:0] index;
@@ -38,6 +40,9 @@ module plt_color_table (
   logic [1:0] port_lane_one;
 
   // LOOKUP
+  logic [1:0] look_valid;
+  logic [1:0][COPIES-1:0][23:0] look_color;
+  logic [COPIES-1:0] copy_open;
   logic [1:0][ENTRIES-1:0] match;
   logic [1:0][GROUPS-1:0] group_match;
   logic [1:0][GROUPS-1:0][3:0] group_offset;
@@ -86,13 +91,41 @@ module plt_color_table (
     end
   end
 
+  // LOOKUP REGISTERS
+  // Each port's color is held in one copy for every 32 entries, so that the compares are driven from
+  // nearby flops rather than from one flop across the table. A copy loads only once its first entry
+  // is valid or being written, which also keeps synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
+      look_valid <= 2'b0;
+    end else begin
+      look_valid <= search_valid;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      copy_open[c] = entry_valid[COPY_ENTRIES * c] | entry_load[COPY_ENTRIES * c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < COPIES; c++) begin
+        if (search_valid[p] & copy_open[c]) begin
+          look_color[p][c] <= search_color[p];
+        end
+      end
+    end
+  end
+
   // COMPARE
   // A color is in at most one valid entry, so the match of each group is encoded with OR trees. The
   // group results are registered, and the group encode finishes in the next cycle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        match[p][e] = entry_valid[e] & (entry_color[e] == look_color[p]);
+        match[p][e] = entry_valid[e] & (entry_color[e] == look_color[p][e / COPY_ENTRIES]);
       end
       for (int g = 0; g < GROUPS; g++) begin
         group_match[p][g] = |match[p][16 * g +: 16];

@@ -82,7 +82,6 @@ module plt_histogram (
   logic [1:0][7:0] known_entry;
   logic [1:0] miss;
   logic [1:0][7:0] decide_entry;
-  logic [1:0] allocated;
   logic [9:0] distinct_after;
   logic [8:0] distinct;
   logic overflow_flag;
@@ -95,7 +94,12 @@ module plt_histogram (
   logic [1:0][7:0] write_entry;
   logic [1:0][23:0] write_color;
   logic [1:0][2:0] write_count;
+  logic [1:0] retired_valid;
   logic [1:0][7:0] retired_entry;
+  logic [1:0][23:0] retired_color;
+  logic [1:0][2:0] retired_count;
+  logic [1:0][23:0] landing_color;
+  logic [1:0][2:0] landing_count;
   logic bank_phase;
 
   // BANKS
@@ -106,12 +110,20 @@ module plt_histogram (
   logic [BANKS-1:0][9:0] bank_count;
 
   // PASS
+  logic pass_begin;
   logic pass_running;
+  logic pass_read;
   logic [7:0] pass_entry;
+  logic [7:0] pass_read_entry;
   logic pass_last;
+  logic [2:0] pass_flight;
   logic pass_data_valid;
-  logic [1:0] pass_tail;
-  logic [23:0] sum_color;
+  logic gather_valid;
+  logic [4:0] pass_tail;
+  logic [23:0] gather_color_next;
+  logic [BANKS-1:0][9:0] gather_count_next;
+  logic [23:0] gather_color;
+  logic [BANKS-1:0][9:0] gather_count;
   logic [11:0] sum_count;
 
   // STATE
@@ -312,8 +324,8 @@ module plt_histogram (
     .clk(clk),
     .reset(reset),
     .clear(clear),
-    .look_valid(look_valid),
-    .look_color(look_color),
+    .search_valid(port_valid),
+    .search_color(port_color),
     .hit(table_hit),
     .hit_entry(table_entry),
     .write_valid(write_valid & write_new),
@@ -363,10 +375,9 @@ module plt_histogram (
       end
       miss[p] = decide_valid[p] & !known[p];
     end
-    allocated = miss;
     decide_entry[0] = known[0] ? known_entry[0] : distinct[7:0];
     decide_entry[1] = known[1] ? known_entry[1] : distinct[7:0] + 8'(miss[0]);
-    distinct_after = 10'(distinct) + 10'(allocated[0]) + 10'(allocated[1]);
+    distinct_after = 10'(distinct) + 10'(miss[0]) + 10'(miss[1]);
   end
 
   // DISTINCT COLORS
@@ -390,14 +401,16 @@ module plt_histogram (
   assign overflow = overflow_flag;
 
   // WRITE STAGE
-  // New entries are written to the table, and every item updates the bank of its port and the
-  // cycle's phase, so each bank takes an update every other cycle.
+  // New entries are written to the table. Each item is handed to bank 2p + phase of its port p,
+  // with the phase changing every cycle, so each bank takes an item every other cycle at most.
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       write_valid <= 2'b0;
+      retired_valid <= 2'b0;
       bank_phase <= 1'b0;
     end else begin
       write_valid <= decide_valid & {2{keep}};
+      retired_valid <= write_valid;
       bank_phase <= !bank_phase;
     end
   end
@@ -412,26 +425,33 @@ module plt_histogram (
       end
       if (write_valid[p]) begin
         retired_entry[p] <= write_entry[p];
+        retired_color[p] <= write_color[p];
+        retired_count[p] <= write_count[p];
+      end
+      if (retired_valid[p]) begin
+        landing_color[p] <= retired_color[p];
+        landing_count[p] <= retired_count[p];
       end
     end
   end
 
   // BANKS
-  // Bank 2p + phase takes port p's item
+  // A bank writes its item's row three cycles after the item leaves the decide stage, when the
+  // port's color and count are in the landing registers.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_update[b] = write_valid[b / 2] & (bank_phase == 1'(b % 2));
+    assign bank_update[b] = decide_valid[b / 2] & keep & (bank_phase == 1'(b % 2));
 
     plt_histogram_bank u_bank (
       .clk(clk),
       .reset(reset),
       .clear(clear),
       .update_valid(bank_update[b]),
-      .update_entry(write_entry[b / 2]),
-      .update_color(write_color[b / 2]),
-      .update_count(write_count[b / 2]),
+      .update_entry(decide_entry[b / 2]),
+      .write_color(landing_color[b / 2]),
+      .write_count(landing_count[b / 2]),
       .busy(bank_busy[b]),
-      .pass_read(pass_running),
-      .pass_entry(pass_entry),
+      .pass_read(pass_read),
+      .pass_entry(pass_read_entry),
       .read_touched(bank_touched[b]),
       .read_color(bank_color[b]),
       .read_count(bank_count[b])
@@ -439,55 +459,63 @@ module plt_histogram (
   end
 
   // PASS
-  // Entry e is read from all four banks in one cycle. The bin is the color of a bank that holds
-  // the entry and the sum of the partial counts, saturated. The pass ends the cycle after its last
-  // bin.
-  assign pass_last = (9'(pass_entry) + 9'd1 == distinct);
+  // Entry e is read from all four banks in one cycle, entry 0 in the cycle of pass_start. The bin
+  // is the color of a bank that holds the entry and the sum of the partial counts, saturated. The
+  // bank outputs are gathered into flops before the sum, and the pass ends the cycle after its
+  // last bin.
+  assign pass_begin = (state == HIST_FULL) & pass_start;
+  assign pass_read = (pass_begin & (distinct != 9'd0)) | pass_running;
+  assign pass_read_entry = pass_running ? pass_entry : 8'd0;
+  assign pass_last = (9'(pass_read_entry) + 9'd1 == distinct);
+  assign pass_data_valid = pass_flight[2];
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       pass_running <= 1'b0;
-      pass_data_valid <= 1'b0;
-      pass_tail <= 2'b0;
+      pass_flight <= 3'b0;
+      gather_valid <= 1'b0;
+      pass_tail <= 5'b0;
       bin_valid <= 1'b0;
       pass_end <= 1'b0;
     end else begin
-      pass_data_valid <= pass_running;
-      bin_valid <= pass_data_valid;
-      pass_tail[0] <= pass_running & pass_last;
-      pass_tail[1] <= pass_tail[0];
-      pass_end <= pass_tail[1];
-      if ((state == HIST_FULL) & pass_start) begin
-        pass_running <= (distinct != 9'd0);
-        pass_tail[0] <= (distinct == 9'd0);
-      end else if (pass_running & pass_last) begin
-        pass_running <= 1'b0;
-      end
+      pass_running <= pass_read & !pass_last;
+      pass_flight <= {pass_flight[1:0], pass_read};
+      gather_valid <= pass_data_valid;
+      bin_valid <= gather_valid;
+      pass_tail <= {pass_tail[3:0], (pass_read & pass_last) | (pass_begin & (distinct == 9'd0))};
+      pass_end <= pass_tail[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((state == HIST_FULL) & pass_start) begin
-      pass_entry <= 8'd0;
-    end else if (pass_running) begin
-      pass_entry <= pass_entry + 8'd1;
+    if (pass_read) begin
+      pass_entry <= pass_read_entry + 8'd1;
     end
   end
 
   always_comb begin
-    sum_color = 24'd0;
-    sum_count = 12'd0;
+    gather_color_next = 24'd0;
     for (int b = 0; b < BANKS; b++) begin
+      gather_count_next[b] = 10'd0;
       if (bank_touched[b]) begin
-        sum_color = sum_color | bank_color[b];
-        sum_count = sum_count + 12'(bank_count[b]);
+        gather_color_next = gather_color_next | bank_color[b];
+        gather_count_next[b] = bank_count[b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pass_data_valid) begin
-      bin_color <= sum_color;
+      gather_color <= gather_color_next;
+      gather_count <= gather_count_next;
+    end
+  end
+
+  assign sum_count = 12'(gather_count[0]) + 12'(gather_count[1]) + 12'(gather_count[2]) + 12'(gather_count[3]);
+
+  always_ff @(posedge clk) begin
+    if (gather_valid) begin
+      bin_color <= gather_color;
       bin_count <= (sum_count > 12'd1023) ? 10'h3FF : sum_count[9:0];
     end
   end
