@@ -20,15 +20,10 @@ differences of the three components (0 to 765).
 Histogram
 ~~~~~~~~~
 
-The histogram has four banks of 256 bins. Each bin holds a color and a count that saturates at 1,023.
-
-- bank = (R xor G xor B) bits 1:0
-- home row = {R[3:0], R[7:4]} xor {G[5:0], G[7:6]} xor B
-
-Each distinct color takes, at its first pixel in raster order, the first free row at or after its home
-row in its bank, wrapping at 256. The bins therefore depend on the pixels alone, whatever the stalls. The
-257th distinct color marks the CU as not palette-coded. A pass reads the occupied bins bank by bank and row
-by row.
+The histogram holds up to 256 bins, each a color and a count that saturates at 1,023. Each distinct color
+takes the next bin (0, 1, 2 and so on) at its first pixel in raster order, so the bins depend on the pixels
+alone, whatever the stalls. The 257th distinct color marks the CU as not palette-coded. A pass reads the
+bins in the order they were taken.
 
 Clustering
 ~~~~~~~~~~
@@ -128,11 +123,38 @@ palette-coded, ingest waits for the run unit to finish and the rotation returns 
 Histogram rate
 ~~~~~~~~~~~~~~
 
-A bank is a single-port SRAM, so a read-modify-write takes two cycles of its port. Equal colors within a
-beat are merged, each bank has its own queue so that a beat does not wait for the slowest bank, and each
-bank keeps a small write-back cache of recent colors in flops. A color that hits the cache is counted in
-flops, and a bin is written only on eviction and at the end of the CU. A row held by the cache counts as
-occupied. The rows are fixed at allocation, which follows pixel order, so evictions do not move colors.
+Equal colors within a beat are merged into one item at the first pixel's position, with a count of 1 to 4.
+The bin colors sit in a table of 256 entries in flops, each with a valid bit. Two lookup ports compare one
+item each with every valid entry, so the items of a beat are looked up two at a time in pixel order. A beat
+of one or two items takes one cycle and a beat of three or four takes two, so a CU of 1,024 pixels is
+counted in at most 512 cycles plus the pipeline, whatever its colors.
+
+The lookup is pipelined in three stages:
+
+- Lookup. Each port's item is held in one register for every 32 entries, so that the compares are driven
+  locally. It is compared with every valid entry, and the matches of each group of 16 entries are
+  registered.
+- Decide. The group matches are encoded into a hit and an entry. An item that misses takes the next entry,
+  port 0 before port 1.
+- Write. New entries are written to the table, and every item goes to a bank.
+
+Entries in the decide and write stages are not in the table yet, so each item is also compared with the
+items in those stages and takes their entry on a match. Back-to-back items of a new color therefore share
+one entry.
+
+The counts are kept in the four 256x34 banks. Row e of each bank holds the color of entry e and a partial
+count that saturates at 1,023. The item of port p goes to bank 2p + phase, where the phase changes every
+cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag in
+the cycle after the decision, reads the row in the next cycle and writes the sum in the one after, so its
+reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
+macro enable comes from a flop. There is a touched flag for each bank and entry (1,024 flops), and an
+untouched row is written with the item's count without a read. The flags and the table's valid bits are
+cleared on release. ``count_done`` follows ``cu_end`` once the last write has landed.
+
+A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. The bank
+outputs are gathered into flops, and in the next cycle the bin is formed from the color of a touched bank
+and the sum of the touched partial counts, saturated at 1,023. The first bin leaves five cycles after
+``pass_start``, the others follow one a cycle, and the pass ends the cycle after the last bin.
 
 Worst-case interval
 ~~~~~~~~~~~~~~~~~~~
@@ -201,8 +223,9 @@ Units
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
 the frozen RTL gives 70,734 (run p1), against about 50,000 in the first estimate. The planned size is
-therefore about 71,000 cells. The histogram (four bank engines with their caches and queues) and the
-clustering unit (32 distance units, the fix-up, accumulators and dividers) take about 26,000 cells each.
+therefore about 71,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
+dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 35,000 cells, 8,800 of
+them flops, with 6,900 flops in the color table and its lookup registers and 1,024 touched flags.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +237,7 @@ clustering unit (32 distance units, the fix-up, accumulators and dividers) take 
    * - ``plt_cu_buffer``
      - two 256x128 macros, port priority
    * - ``plt_histogram``
-     - four 256x34 banks, merge, queues, write-back cache, pass reads
+     - merge, color table and lookup, four 256x34 banks with touched flags, pass reads
    * - ``plt_distance_array``
      - 32 distance units and the minimum tree
    * - ``plt_cluster``
