@@ -193,15 +193,22 @@ of entries compared per cycle.
 Only 32 lanes meet the 1,700-cycle interval, so ``LANES`` is 32. The stage-2 figure leaves 32 cycles, 2%.
 
 The histogram of CU k+1 becomes free about 620 cycles into stage 2 of CU k and must be complete by about
-cycle 1,660, which leaves it more than 1,000 cycles for 1,024 pixels. By cycle 620 the run unit of CU k-1
-has freed at least half of its macro, so ingest runs at the histogram's pace for the first half and then
-follows the run unit, ending by about cycle 1,100. When every pixel of CU k-1 is an escape and the traverse
-is vertical, the run unit reads the port every cycle, and ingest priority stretches the run unit by the
-256 ingest writes to about 1,300 cycles, which still fits. With 256 random colors the busiest bank holds
-about 72 colors (84 in one CU in a hundred), which needs about 580 cycles of its port.
+cycle 1,660, which leaves it more than 1,000 cycles for 1,024 pixels. Counting takes at most 512 cycles
+plus the pipeline for any set of colors. By cycle 620 the run unit of CU k-1 has freed at least half of its
+macro, so ingest runs at the histogram's pace for the first half and then follows the run unit, ending by
+about cycle 1,100. When every pixel of CU k-1 is an escape and the traverse is vertical, the run unit reads
+the port every cycle, and ingest priority stretches the run unit by the 256 ingest writes to about 1,300
+cycles, which still fits.
 
-A 1080p60 stream has 121,500 32x32 areas a second. Each needs one 32x32 and four 16x16 evaluations, at most
-about 1,670 + 4 x 900 cycles, or 64% of the core at 1.0 GHz.
+The bench's workload run (``+test=workload``) measures 1,670 cycles between headers for every worst-case
+32x32 CU, with 256 random colors and with the crowded sets alike: a red and green grid in steps of 16, the
+216 web-safe colors with 40 others, and 256 colors that share one bucket of two hash functions.
+
+A 1080p60 stream has 121,500 32x32 areas a second, and each needs one 32x32 and four 16x16 evaluations. In
+the same run, one worst-case 32x32 CU followed by four 16x16 CUs of 256 distinct colors, all opening 32
+entries, takes 5,584 cycles from the header before the area to its last header: 1,670 cycles for the
+32x32 CU and 1,068, 1,042, 902 and 902 for the 16x16 CUs. At that rate the areas take 68% of the core at
+1.0 GHz.
 
 Clustering loop
 ~~~~~~~~~~~~~~~
