@@ -164,8 +164,10 @@ Resets
 
 Because every flop has a synchronous reset, a reset acts only while its clock runs. The reset reaches the
 logic on the third rising edge of its clock after the pin goes low, and leaves it on the third edge after
-the pin goes high. The chip can assert and release either reset at any time, asynchronously to both
-clocks, and each acts on its own domain only. At power-up:
+the pin goes high. A reset acts when its pin is low over at least two rising edges of its clock, and may
+be ignored when shorter. Every reset that acts has the outcomes that the interface note gives, however
+short. The chip can assert and release either reset at any time, asynchronously to both clocks, and each
+acts on its own domain only. At power-up:
 
 - start ``clk`` and ``pclk``, with ``test_mode`` and ``scan_en`` at 0;
 - hold ``rst_n`` and ``presetn`` low for at least four cycles of ``pclk``, which covers three edges of
@@ -173,8 +175,9 @@ clocks, and each acts on its own domain only. At power-up:
 - release both, in either order.
 
 ``pix_ready`` stays low after the core reset until the core has taken a copy of the register settings
-across the crossing, a few ``pclk`` cycles once both resets are released. What each reset does alone, also
-during traffic, is given in the interface note (``doc/interface.rst``, Resets).
+across the crossing, at most eight ``pclk`` cycles after the later of the two releases, or ten after a core
+reset that closely follows another. What each reset does alone, also during traffic, is given in the
+interface note, section Resets.
 
 Port budgets
 ------------

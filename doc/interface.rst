@@ -35,7 +35,7 @@ stable until the beat moves.
      - in
      - 1
      -
-     - register clock, 200 MHz, asynchronous to ``clk``
+     - register clock, any frequency up to 200 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -130,6 +130,10 @@ stable until the beat moves.
 A pixel beat *n* of a CU holds raster pixels 4n to 4n+3 of that CU. For a CU of width W the pixel at
 position *p* is at x = p mod W, y = p div W.
 
+Both reset pins and every handshake between ``clk`` and ``pclk`` pass two-flop synchronizers. The counts of
+cycles and edges in this note take each synchronizer to pass a change at the second rising edge of its
+clock after the change. A synchronizer whose first flop settles late passes it one edge later.
+
 CU framing
 ----------
 
@@ -137,11 +141,16 @@ The opening beat of a CU sets its size, QP and slice start. The CU then takes ex
 whatever ``pix_first``, ``pix_cu_size``, ``pix_qp`` and ``pix_slice_start`` say on the later beats.
 ``pix_first`` is checked, not obeyed. The CU has a framing error when its opening beat has ``pix_first``
 low, or when any later beat has it high. Such a CU is framed as usual, gives a record that is marked not
-palette-coded, and is counted in ``ERRORS``.
+palette-coded, and is counted in ``ERRORS`` 15:0. It also sets bit 11 and counts in ``ERRORS`` 31:16 when it
+has more than 256 colors.
 
 Each CU takes the settings that the core holds when its opening beat is accepted. A register write
 therefore takes effect from a later CU. Which CU that is, when the write lands close to an opening beat,
-is free. A write followed by 64 ``clk`` cycles without an opening beat always applies to the next CU.
+is free. A write reaches the core at most five ``pclk`` cycles and three ``clk`` cycles after it
+completes, or seven and five when every synchronizer on the way settles late. A write followed by 64
+``clk`` cycles without an opening beat therefore always applies to the next CU while ``pclk`` runs at
+121 MHz or faster. With a slower ``pclk``, the same holds for a write followed by seven ``pclk`` cycles and
+then six ``clk`` cycles without an opening beat.
 
 Records
 -------
@@ -210,6 +219,8 @@ A record is a sequence of 64-bit beats. Bits 63 to 60 give the beat kind. Fields
    * - 5:0
      - palette index of an index run (32 for escape), 0 for copy-above
 
+When token valid is 0, bits 16:0 are 0. When escape valid is 0, bits 57:31 are 0.
+
 .. list-table:: Trailer (kind 4), the last beat, with ``ec_last``
    :header-rows: 1
 
@@ -235,15 +246,17 @@ Costs
 
 ``cost_data`` carries one beat per CU in CU order, equal to the trailer's cost. The value 0xFFFFFFFF means
 not palette-coded. After every core reset, the first beat on ``cost_data`` is the restart marker
-0xFFFFFFFE, sent before the cost of the first CU accepted after the reset. Mode decision drops every cost
-it still expects when it sees the marker.
+0xFFFFFFFE, sent before the cost of the first CU accepted after the reset. The marker is sent as soon as
+the reset ends, whether or not a CU follows. Mode decision drops every cost it still expects when it sees
+the marker.
 
 Registers
 ---------
 
-Registers are 32 bits at byte addresses. An ordinary access completes in its first access cycle. A write
-with a value outside the legal range, a write to a read-only register and any access to an unmapped
-address complete with ``apb_slverr`` high and change nothing. A refused read returns 0.
+Registers are 32 bits at byte addresses. An address that is not a multiple of four is unmapped. An
+ordinary access completes in its first access cycle. A write with a value outside the legal range, a write
+to a read-only register and any access to an unmapped address complete with ``apb_slverr`` high and change
+nothing. A refused read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +318,12 @@ address complete with ``apb_slverr`` high and change nothing. A refused read ret
 
 The limits compare with a sum of absolute differences over R, G and B. A range check sees the whole
 32-bit write data. The counters of ``STATUS`` and ``ERRORS`` wrap at 16 bits and clear on a core reset.
-Reads of ``STATUS`` and ``ERRORS`` fetch the values from the core and take a few ``pclk`` cycles with
-``apb_ready`` low. The core takes one snapshot for each such read, so all fields of a read come from the
-same core cycle.
+Each count in ``ERRORS`` takes its CU before that CU's trailer moves on ``ec_``.
+
+Reads of ``STATUS`` and ``ERRORS`` fetch the values from the core and wait with ``apb_ready`` low. With
+``clk`` at 1.0 GHz such a read takes at most five access cycles, or six when ``rst_n`` falls while it waits.
+The core takes one snapshot for each such read, so all fields of a read come from the same core cycle. The
+snapshot is taken in a core cycle between the read's setup phase and its completion.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -323,7 +339,7 @@ same core cycle.
    * - 16
      - a CU in flight
      - 0
-     - high while any pipeline stage holds a CU
+     - high from a CU's opening beat until its trailer and its cost have both moved
    * - 22:17
      - palette size K of the last record sent (0 to 32)
      - 0
@@ -334,6 +350,11 @@ same core cycle.
      - 0
      - always 0
 
+Bit 16 is first seen by a snapshot of the fourth core cycle after the cycle in which the opening beat moves
+at the port, and last by one of the third cycle after the later of the trailer and cost transfers. An
+opening beat can wait in the ingest register only behind a CU that still holds the histogram or the CU-buffer
+macro it needs, so bit 16 is already high while it waits.
+
 Because the record count and the palette size change in the same core cycle, a read that counts N records
 always shows the K of the N-th record since the last core reset, and 0 when N is 0. After a core reset the
 palette size stays 0 until the next trailer moves, and a ``presetn`` reset alone leaves it as it was.
@@ -341,8 +362,8 @@ palette size stays 0 until the next trailer moves, and a ``presetn`` reset alone
 Resets
 ------
 
-Each reset acts on its own domain only. A low pulse on ``rst_n`` that spans fewer than two rising edges of
-``clk`` may be ignored, and every other one acts as below.
+Each reset acts on its own domain only. A low pulse on a reset pin that spans fewer than two rising edges
+of its clock may be ignored, and every other one acts as below, however short.
 
 .. list-table::
    :header-rows: 1
@@ -355,15 +376,19 @@ Each reset acts on its own domain only. A low pulse on ``rst_n`` that spans fewe
        Registers keep their values.
    * - ``rst_n`` released
      - The core fetches a full copy of the settings, which holds every write completed before ``rst_n``
-       rose. ``pix_ready`` stays 0 until the copy lands (a few ``pclk`` cycles). Beats are then accepted
-       and dropped until one with ``pix_first`` and ``pix_slice_start`` both high, which opens the first
-       CU. Its record has the restart flag. Records and costs of the dropped CUs are never sent.
-       ``cost_data`` sends the restart marker first.
+       rose. ``pix_ready`` stays 0 until the copy lands, at most eight ``pclk`` cycles after the later of
+       the two releases, or ten when ``rst_n`` fell while the register side still answered the previous
+       core reset. Beats are then accepted and dropped until one with ``pix_first`` and
+       ``pix_slice_start`` both high, which opens the first CU. Its record has the restart flag. Records
+       and costs of the dropped CUs are never sent. ``cost_data`` sends the restart marker first.
    * - ``presetn`` low
      - Registers return to their reset values. ``apb_ready`` stays 0, so no transfer completes.
    * - ``presetn`` released
-     - The reset values are sent to the core. CUs already opened keep their settings, and later CUs take
-       the reset values. An access in the first ``pclk`` cycle after release completes normally.
+     - The register file leaves reset on the third ``pclk`` edge after ``presetn`` rises (the third
+       ``clk`` edge in test mode). An access started earlier waits with ``apb_ready`` low and then
+       completes normally, and an ordinary access whose setup phase is sampled at that edge or later
+       completes in its first access cycle. CUs opened before ``presetn`` rises keep the core's copy. The
+       reset values then reach the core as a write does that completes when the register file leaves reset.
 
 A core reset reaches the register side through synchronizers in both directions, so a ``STATUS`` or
 ``ERRORS`` read near one has the outcomes below. Edges are rising edges of the register clock, which is
@@ -375,8 +400,7 @@ A core reset reaches the register side through synchronizers in both directions,
    * - Read
      - Outcome
    * - Setup phase sampled while ``rst_n`` is low, or at the first edge after ``rst_n`` rises
-     - ``apb_slverr`` and data 0. From the fourth edge after ``rst_n`` falls (the seventh in test mode)
-       the read completes at once.
+     - ``apb_slverr`` and data 0
    * - Waiting when ``rst_n`` falls in its first access cycle
      - ``apb_slverr`` and data 0
    * - Waiting when ``rst_n`` falls in a later access cycle
@@ -387,6 +411,10 @@ A core reset reaches the register side through synchronizers in both directions,
      - Completes normally
    * - Setup phase sampled after the first edge after ``rst_n`` rises, but before the edges above
      - Either outcome
+
+A read whose setup phase is sampled at the fourth edge of the register clock after ``rst_n`` falls (the
+seventh in test mode), or later while it stays low, completes in its first access cycle with
+``apb_slverr`` and data 0.
 
 These counts hold when ``rst_n`` falls no sooner than a read would complete normally after the previous
 core reset. A reset that follows sooner reaches the register side later.

@@ -48,9 +48,9 @@ entries form the palette in cluster order.
 Index assignment
 ~~~~~~~~~~~~~~~~
 
-Every pixel, in raster order, goes to the nearest palette entry (lower index on a tie). A pixel whose
-distance is above ``ESCAPE_LIMIT`` is an escape (index 32). An escape is quantized per component with
-the flat forward scales of the standard:
+Every pixel, in raster order, goes to the nearest palette entry, and to the lower cluster index on a tie,
+before the predictor moves reused entries first. A pixel whose distance is above ``ESCAPE_LIMIT`` is an
+escape (index 32). An escape is quantized per component with the flat forward scales of the standard:
 
    q = (v x scale[QP mod 6] + 2^(shift - 1)) >> shift, shift = 14 + QP / 6,
    scale = 26214, 23302, 20560, 18396, 16384, 14564
