@@ -144,17 +144,18 @@ one entry.
 
 The counts are kept in the four 256x34 banks. Row e of each bank holds the color of entry e and a partial
 count that saturates at 1,023. The item of port p goes to bank 2p + phase, where the phase changes every
-cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag in
-the cycle after the decision, reads the row in the next cycle and writes the sum in the one after, so its
+cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag, and sets it,
+in the cycle after the decision, reads the row in the next cycle and writes the sum in the one after, so its
 reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
 macro enable comes from a flop. There is a touched flag for each bank and entry (1,024 flops), and an
 untouched row is written with the item's count without a read. The flags and the table's valid bits are
 cleared on release. ``count_done`` follows ``cu_end`` once the last write has landed.
 
-A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. The bank
-outputs are gathered into flops, and in the next cycle the bin is formed from the color of a touched bank
-and the sum of the touched partial counts, saturated at 1,023. The first bin leaves five cycles after
-``pass_start``, the others follow one a cycle, and the pass ends the cycle after the last bin.
+A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. In the cycle
+that the macro outputs arrive, the bin is formed from the color of a touched bank and the sum of the
+touched partial counts, saturated at 1,023, so a bank read is two cycles from its bin. The first bin
+leaves four cycles after ``pass_start``, the others follow one a cycle, and the pass ends the cycle after
+the last bin.
 
 Worst-case interval
 ~~~~~~~~~~~~~~~~~~~
@@ -200,14 +201,14 @@ about cycle 1,100. When every pixel of CU k-1 is an escape and the traverse is v
 the port every cycle, and ingest priority stretches the run unit by the 256 ingest writes to about 1,300
 cycles, which still fits.
 
-The bench's workload run (``+test=workload``) measures 1,670 cycles between headers for every worst-case
+The bench's workload run (``+test=workload``) measures 1,668 cycles between headers for every worst-case
 32x32 CU, with 256 random colors and with the crowded sets alike: a red and green grid in steps of 16, the
 216 web-safe colors with 40 others, and 256 colors that share one bucket of two hash functions.
 
 A 1080p60 stream has 121,500 32x32 areas a second, and each needs one 32x32 and four 16x16 evaluations. In
 the same run, one worst-case 32x32 CU followed by four 16x16 CUs of 256 distinct colors, all opening 32
-entries, takes 5,584 cycles from the header before the area to its last header: 1,670 cycles for the
-32x32 CU and 1,068, 1,042, 902 and 902 for the 16x16 CUs. At that rate the areas take 68% of the core at
+entries, takes 5,576 cycles from the header before the area to its last header: 1,668 cycles for the
+32x32 CU and 1,068, 1,040, 900 and 900 for the 16x16 CUs. At that rate the areas take 68% of the core at
 1.0 GHz.
 
 Clustering loop
@@ -229,8 +230,9 @@ Units
 
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
-the frozen RTL gives 70,734 (run p1), against about 50,000 in the first estimate. The planned size is
-therefore about 71,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
+the RTL frozen for release 1.0 gave 70,734 (run p1), against about 50,000 in the first estimate. The color
+table that replaced the hashed histogram banks brings the synthesized design to 81,137 cells (run c1), so
+the planned size is now about 81,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
 dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 35,000 cells, 8,800 of
 them flops, with 6,900 flops in the color table and its lookup registers and 1,024 touched flags.
 
@@ -373,9 +375,11 @@ following rules keep every shift path within one clock tree's skew:
 Floorplan
 ---------
 
-The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization at the start. The
-macros take 5,187 um2 and the synthesized standard cells about 10,340 um2 (run p1), so the instances take
-15,529 um2 and the core 33,724 um2. With a 2 um margin the die is 214.38 x 164.70 um (35,308 um2).
+The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization at the start for the RTL
+frozen for release 1.0 and fixed since. The macros take 5,187 um2 and the synthesized standard cells then
+took about 10,340 um2 (run p1), so the instances took 15,529 um2 and the core 33,724 um2. With a 2 um margin
+the die is 214.38 x 164.70 um (35,308 um2). The present netlist, with the color table, starts at 18,083 um2,
+53.6% of the core (run c1).
 
 Utilization is the area of the placed instances other than fill and decap cells (standard cells, tap and
 tie cells, and macros) over the core area, as the sign-off run reports it. At the start the instances are

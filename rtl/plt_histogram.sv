@@ -118,12 +118,9 @@ module plt_histogram (
   logic pass_last;
   logic [2:0] pass_flight;
   logic pass_data_valid;
-  logic gather_valid;
-  logic [4:0] pass_tail;
-  logic [23:0] gather_color_next;
-  logic [BANKS-1:0][9:0] gather_count_next;
-  logic [23:0] gather_color;
-  logic [BANKS-1:0][9:0] gather_count;
+  logic [3:0] pass_tail;
+  logic [23:0] bin_color_next;
+  logic [BANKS-1:0][9:0] touched_count;
   logic [11:0] sum_count;
 
   // STATE
@@ -460,9 +457,9 @@ module plt_histogram (
 
   // PASS
   // Entry e is read from all four banks in one cycle, entry 0 in the cycle of pass_start. The bin
-  // is the color of a bank that holds the entry and the sum of the partial counts, saturated. The
-  // bank outputs are gathered into flops before the sum, and the pass ends the cycle after its
-  // last bin.
+  // is the color of a bank that holds the entry and the sum of the partial counts, saturated. It is
+  // formed from the macro outputs in the cycle they arrive, so a bank read is two cycles from its
+  // bin, and the pass ends the cycle after its last bin.
   assign pass_begin = (state == HIST_FULL) & pass_start;
   assign pass_read = (pass_begin & (distinct != 9'd0)) | pass_running;
   assign pass_read_entry = pass_running ? pass_entry : 8'd0;
@@ -473,17 +470,15 @@ module plt_histogram (
     if (reset | clear) begin
       pass_running <= 1'b0;
       pass_flight <= 3'b0;
-      gather_valid <= 1'b0;
-      pass_tail <= 5'b0;
+      pass_tail <= 4'b0;
       bin_valid <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       pass_running <= pass_read & !pass_last;
       pass_flight <= {pass_flight[1:0], pass_read};
-      gather_valid <= pass_data_valid;
-      bin_valid <= gather_valid;
-      pass_tail <= {pass_tail[3:0], (pass_read & pass_last) | (pass_begin & (distinct == 9'd0))};
-      pass_end <= pass_tail[4];
+      bin_valid <= pass_data_valid;
+      pass_tail <= {pass_tail[2:0], (pass_read & pass_last) | (pass_begin & (distinct == 9'd0))};
+      pass_end <= pass_tail[3];
     end
   end
 
@@ -494,28 +489,21 @@ module plt_histogram (
   end
 
   always_comb begin
-    gather_color_next = 24'd0;
+    bin_color_next = 24'd0;
     for (int b = 0; b < BANKS; b++) begin
-      gather_count_next[b] = 10'd0;
+      touched_count[b] = 10'd0;
       if (bank_touched[b]) begin
-        gather_color_next = gather_color_next | bank_color[b];
-        gather_count_next[b] = bank_count[b];
+        bin_color_next = bin_color_next | bank_color[b];
+        touched_count[b] = bank_count[b];
       end
     end
   end
 
+  assign sum_count = 12'(touched_count[0]) + 12'(touched_count[1]) + 12'(touched_count[2]) + 12'(touched_count[3]);
+
   always_ff @(posedge clk) begin
     if (pass_data_valid) begin
-      gather_color <= gather_color_next;
-      gather_count <= gather_count_next;
-    end
-  end
-
-  assign sum_count = 12'(gather_count[0]) + 12'(gather_count[1]) + 12'(gather_count[2]) + 12'(gather_count[3]);
-
-  always_ff @(posedge clk) begin
-    if (gather_valid) begin
-      bin_color <= gather_color;
+      bin_color <= bin_color_next;
       bin_count <= (sum_count > 12'd1023) ? 10'h3FF : sum_count[9:0];
     end
   end

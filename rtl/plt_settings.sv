@@ -26,6 +26,8 @@ module plt_settings
   logic status_request_sync;
   logic reset_seen_sync;
   logic reset_pending;
+  logic settings_quiet;
+  logic status_quiet;
   logic settings_capture;
   logic status_capture;
 
@@ -50,8 +52,24 @@ module plt_settings
   // No request is served from a core reset until the register side has seen it. That side withdraws the
   // requests it raised before, so a copy or snapshot is never taken for them, and a snapshot that the reset
   // left unacknowledged holds still while its old acknowledge may still cross.
-  assign settings_capture = settings_send_sync && !settings_ack && !reset_pending;
-  assign status_capture = status_request_sync && !status_ack && !reset_pending;
+  // The withdrawal and the answer cross on separate synchronizers and can arrive a cycle apart, so a
+  // request is served only once it has been seen low since the answer.
+  assign settings_capture = settings_send_sync && !settings_ack && settings_quiet;
+  assign status_capture = status_request_sync && !status_ack && status_quiet;
+
+  always_ff @(posedge clk) begin
+    if (reset || reset_pending) begin
+      settings_quiet <= 1'b0;
+      status_quiet <= 1'b0;
+    end else begin
+      if (!settings_send_sync) begin
+        settings_quiet <= 1'b1;
+      end
+      if (!status_request_sync) begin
+        status_quiet <= 1'b1;
+      end
+    end
+  end
 
   // SETTINGS COPY
   always_ff @(posedge clk) begin
