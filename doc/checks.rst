@@ -13,10 +13,12 @@ failure, never with a pass.
      - Checks
      - Seen to fail on
    * - ``scripts/check_floorplan.py``
-     - utilization, keep-out, pin sides, macro places and orientation, scan chains, routing layers, on a
-       placed database and the flow settings (run in CI)
-     - ``pix_data[5]`` moved to the north edge ("pin pix_data[5] is on the north edge, not west"), and one
-       index-map macro flipped to MY (three failures)
+     - the die against the frozen outline of the configuration, with the starting utilization reported,
+       keep-out, pin sides, macro places and orientation, scan chains, routing layers, on a placed database
+       and the flow settings (run in CI)
+     - ``pix_data[5]`` moved to the north edge ("pin pix_data[5] is on the north edge, not west"), one
+       index-map macro flipped to MY (three failures), and a configuration whose ``DIE_AREA`` is 216.00 x
+       166.32 um ("die 214.380 x 164.700 um is not the frozen outline")
    * - ``scripts/scan_shift_sim.py``
      - shifts patterns through all 16 chains of a netlist, finds each chain's length and polarity, and
        requires lengths within one flop
@@ -68,6 +70,41 @@ The tree at head builds the field from ``rtl/``, so these checks are not part of
 ``model/plt_model.py --check`` regenerates the bench vectors and compares them with the committed ones. It
 failed on a copy with one digit of ``expect_ec.hex`` changed and on a copy with a wrong register read
 value.
+
+Port rules under load
+---------------------
+
+Three groups of bench traffic test rules of the interface note that the earlier runs did not reach. Each
+failed on the RTL before its mend, in a scratch copy, and passes now.
+
+- Settings of an opening beat (``apb_reset``, 20 rounds at its end). A CU's opening beat waits behind a
+  CU that holds the histogram while a write, or a ``presetn`` pulse, lands. Before the mend the first
+  such record came out with ``CLUSTER_LIMIT`` 300 (K = 3) where 24 was held at the opening beat (K = 24),
+  and 21 of 48 records differed. With the color table in, the old ``plt_ingest`` still fails the run.
+- Core reset against the register side (``core_reset`` segments 6 to 14, ``apb`` segments 1 to 3).
+  Writes during which ``rst_n`` falls, followed by a newer write, and ``STATUS`` and ``ERRORS`` reads
+  with a reset pulse timed in ps from the register clock. Before the mend the CU after the reset took the
+  older value (K = 32 where 1 was due), and reads across a pulse completed normally with cleared counters.
+- Crowded color sets (``workload``). Six worst-case 32x32 CUs of a red and green grid, the web-safe colors
+  with 40 others and a set that shares one bucket of two hash functions. On the hashed histogram the run
+  stopped at the watchdog (317,520 cycles). With a longer bound its largest gap between headers was
+  166,140 cycles.
+
+Weaknesses of these tests, found in their writing or in review:
+
+- The rounds of ``apb_reset`` do not check for themselves that each write lands while the opening beat
+  still waits. Traces of the hashed design showed margins of 150 to 270 cycles, and the run still fails
+  with the old ingest unit. A mutant that drops the ``in_cu`` term of the skid buffer's settings load
+  passes the bench, because it differs only for a write within about 30 cycles of an opening beat, where
+  the interface leaves the CU free.
+- Inputs that meet a short core reset fail on the old RTL only in functional mode, and only at some clock
+  phases. The edge counts in the interface note hold for a reset that follows the previous one after it
+  has settled.
+- The core serves a request only once it has seen it low since the reset answer. No run fails without
+  that guard, because in simulation both synchronizers pass a change on the same edge, while on silicon
+  they can differ by a cycle.
+- A hand mutant that lets the register side load a copy while it sees the core in reset is not caught,
+  because the copy is withdrawn again and nothing changes at the ports.
 
 Surviving mutants
 -----------------

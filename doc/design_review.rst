@@ -23,8 +23,8 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
        Text CUs whose colors share a bank, or a background color on every beat, need up to 1,090 cycles of
        counting, and the interval grows to about 2,090.
      - high
-     - Ingest follows the run unit through the macro with a rotated word order, equal colors in a beat are
-       merged, each bank has a write-back cache and its own queue.
+     - Ingest follows the run unit through the macro with a rotated word order, and equal colors in a beat
+       are merged. The counting itself is bounded by the color table (H4).
      - ``workload`` (four CU kinds in both traverse directions and escape-heavy vertical CUs, interval
        within 1,700)
    * - R2
@@ -49,7 +49,8 @@ their ``+test=`` argument (``tb/ellsworth_plt_tb.sv``), and model tests by their
    * - R5
      - A probe bound with a stash rejects a 13-color CU whose colors share one home row.
      - medium
-     - No stash. A color probes until it finds its bin or a free row, which always succeeds at 256 colors.
+     - No stash. The color table that replaced the hashed banks takes every color up to the 256th in the
+       next entry, so no set of colors is refused.
      - ``cluster``, ``test_shared_home_row_is_palette_coded``
    * - R6
      - After an even number of writes a core reset leaves request and acknowledge equal, so the core runs
@@ -182,3 +183,86 @@ faults shown, with what was changed or run.
      - The estimate is corrected in ``runs/b1.rst`` and the saving is measured at the tree stage of run
        a1.
      - run a1
+
+Histogram color table and core reset handshake
+----------------------------------------------
+
+Crowded color sets of screen content (a red and green grid, the web-safe colors, colors sharing one hash
+bucket) made the hashed banks probe for up to 166,140 cycles a CU, so the histogram became a color table
+in flops with the counts in the banks. The core reset also became a four-phase handshake toward the
+register side, and each beat now carries the settings of its port transfer. This plan was reviewed from
+the requirements and the specification alone. Rows H1 to H10 are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The specification's table of run p3 shows 77.9 ps of port clock arrival at ``cost_data[11]``
+       against 50 ps, with ``clk`` and the ``cost_`` registers both at the south edge.
+     - high
+     - No change. That table is the case that led to the present tree settings, and sign-off's port skew
+       check passed in the signed-off runs since (42.8 ps in run r4).
+     - run c1 (sign-off ``clocks``)
+   * - H2
+     - The pass formed a bin three cycles after the bank read, so a bin read took 11 cycles to its
+       accumulator update against at most ten.
+     - medium
+     - The bin is formed from the bank outputs in the cycle they arrive, so a bank read is two cycles from
+       its bin, and the loop is ten cycles again.
+     - ``cluster``, ``workload`` (interval 1,668 cycles)
+   * - H3
+     - After a core reset the answer and the withdrawal of a settings request cross on separate
+       synchronizers and can arrive a cycle apart, so the core could take a copy raised before the reset
+       and open a CU with it.
+     - medium
+     - The core serves a settings or status request only once it has seen it low since the answer.
+     - ``core_reset``, ``apb`` pass with it. No run fails without it, since in simulation both
+       synchronizers pass a change on the same edge (listed in ``doc/checks.rst``).
+   * - H4
+     - The die was sized for the RTL of release 1.0, and the color table adds about 2,700 um2 of flops
+       and compares, so the starting utilization is far above 46%.
+     - medium
+     - The outline stays fixed as the specification requires. The specification gives the synthesized
+       size (80,813 cells) and the starting utilization (53.5%), and ``scripts/check_floorplan.py`` holds
+       the die to the frozen outline and reports the figure.
+     - run c1
+   * - H5
+     - If a bank set its touched flag with the write, a second item of the same entry two cycles later
+       would find it clear and overwrite the count, so a one-color CU would count 1,016.
+     - low
+     - The flag is set in the cycle it is looked up, as the specification now says.
+     - ``basic`` (a one-color 32x32 CU paced by idle cycles, counted 1,023)
+   * - H6
+     - The specification released the bins only at the end of pass 2, which a CU that is not
+       palette-coded never runs.
+     - low
+     - Such a CU releases the bins as it enters stage 2, as the design does, and the specification says
+       so.
+     - ``framing``, ``cluster`` (CUs of 257 colors followed by more CUs)
+   * - H7
+     - The worst-case section still gave the busiest hashed bank 580 cycles of its port.
+     - low
+     - Removed. Counting takes at most 512 cycles plus the pipeline.
+     - ``workload``
+   * - H8
+     - One 32x32 and four 16x16 evaluations need about 5,741 cycles by the stage-start rules, not
+       1,670 + 4 x 900, because a 16x16 CU after a 32x32 waits for its run unit.
+     - low
+     - The specification gives the workload run's figure, 5,576 cycles, 68% of the core at 1080p60.
+     - ``workload``
+   * - H9
+     - The floorplan table gives no place to the color table, and the bank pins face one another.
+     - low
+     - The placer puts the table beside the banks, and the layout picture of run c1 shows where.
+     - run c1 (placement, routing)
+   * - H10
+     - A 2 um margin around a 214.38 x 164.70 um die gives a core of 33,808 um2, not 33,724.
+     - low
+     - No change. The rows snap the core to 210.28 x 160.38 um, 33,724 um2.
+     - ``scripts/check_floorplan.py``

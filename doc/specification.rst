@@ -149,7 +149,7 @@ in the cycle after the decision, reads the row in the next cycle and writes the 
 reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
 macro enable comes from a flop. There is a touched flag for each bank and entry (1,024 flops), and an
 untouched row is written with the item's count without a read. The flags and the table's valid bits are
-cleared on release. ``count_done`` follows ``cu_end`` once the last write has landed.
+cleared on release, at the end of pass 2, or as a CU that is not palette-coded enters stage 2. ``count_done`` follows ``cu_end`` once the last write has landed.
 
 A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. In the cycle
 that the macro outputs arrive, the bin is formed from the color of a touched bank and the sum of the
@@ -231,7 +231,7 @@ Units
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
 the RTL frozen for release 1.0 gave 70,734 (run p1), against about 50,000 in the first estimate. The color
-table that replaced the hashed histogram banks brings the synthesized design to 81,137 cells (run c1), so
+table that replaced the hashed histogram banks brings the synthesized design to 80,813 cells (run c1), so
 the planned size is now about 81,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
 dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 35,000 cells, 8,800 of
 them flops, with 6,900 flops in the color table and its lookup registers and 1,024 touched flags.
@@ -378,8 +378,8 @@ Floorplan
 The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization at the start for the RTL
 frozen for release 1.0 and fixed since. The macros take 5,187 um2 and the synthesized standard cells then
 took about 10,340 um2 (run p1), so the instances took 15,529 um2 and the core 33,724 um2. With a 2 um margin
-the die is 214.38 x 164.70 um (35,308 um2). The present netlist, with the color table, starts at 18,083 um2,
-53.6% of the core (run c1).
+the die is 214.38 x 164.70 um (35,308 um2). The present netlist, with the color table, starts at 18,039 um2,
+53.5% of the core (run c1).
 
 Utilization is the area of the placed instances other than fill and decap cells (standard cells, tap and
 tie cells, and macros) over the core area, as the sign-off run reports it. At the start the instances are
