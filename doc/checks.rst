@@ -188,6 +188,20 @@ every run.
 - Mutant 93 changes the checksum of every run by timing alone. Its record headers leave 0 to 47 cycles
   later than the design's, and the ``workload`` run reports ``FIGURE cu_interval_cycles 1676``.
 
+With the color table and the core reset handshake (commit d38f8ba), the check caught 27 of 30 mutants over
+all modules and 16 of 20 in control logic. Survivors 3 and 16 are the ones above, and 92 and 99 are
+mutants 93 and 102 of the earlier draw under new numbers. Three survivors are new and have no better test
+yet:
+
+- 19, ``status_ack`` stuck at 1 in the statement that clears it when the request falls
+  (``rtl/plt_settings.sv``). Two readings of it were written into scratch copies by hand. An acknowledge
+  that never clears hangs every status read, and one held high in reset fails ``core_reset``. The check's
+  own mutant passes all twelve runs, and which net it changes was not traced.
+- 106, ``next_index[2]`` stuck at 1 at ``start`` (``rtl/plt_predictor.sv``). Not analysed.
+- 109, ``!overflow_set`` stuck at 1 in ``keep`` (``rtl/plt_histogram.sv``). It lets a CU that has
+  already overflowed write entry 0 of the table. That CU is never read back and its bins are cleared on
+  release, so at most ``count_done`` moves by a cycle or two, which no port shows.
+
 STATUS palette size
 -------------------
 
