@@ -190,14 +190,35 @@ every run.
 
 With the color table and the core reset handshake (commit d38f8ba), the check caught 27 of 30 mutants over
 all modules and 16 of 20 in control logic. Survivors 3 and 16 are the ones above, and 92 and 99 are
-mutants 93 and 102 of the earlier draw under new numbers. Three survivors are new and have no better test
-yet:
+mutants 93 and 102 of the earlier draw under new numbers. Three survivors are new, and for none of them
+can a test at the ports fail in simulation:
 
 - 19, ``status_ack`` stuck at 1 in the statement that clears it when the request falls
-  (``rtl/plt_settings.sv``). Two readings of it were written into scratch copies by hand. An acknowledge
-  that never clears hangs every status read, and one held high in reset fails ``core_reset``. The check's
-  own mutant passes all twelve runs, and which net it changes was not traced.
-- 106, ``next_index[2]`` stuck at 1 at ``start`` (``rtl/plt_predictor.sv``). Not analysed.
+  (``rtl/plt_settings.sv``). In the netlist the stuck net is the acknowledge where it holds itself, so
+  the acknowledge follows the synchronized request and no longer waits until the request has been seen
+  low since the reset answer. The snapshot still waits. The mutant differs only after a core reset that
+  meets a waiting status read, while the old request is still high at the core. Its acknowledge rises no
+  earlier than ``core_in_reset``, which rises in the cycle after the first reset cycle, because the
+  acknowledge is held low until the reset ends. A request is high at the core only while the answer to
+  the previous reset is low there, so an earlier answer never holds ``core_in_reset`` back. Both signals
+  cross on identical two-flop synchronizers, so the register side sees ``core_in_reset`` first or at the
+  same edge and cancels the read, as the design does. The false acknowledge falls in the cycle in which
+  ``core_in_reset`` falls, so no later read sees it either. A scratch co-simulation of ``plt_apb`` and
+  ``plt_settings`` against the mutant, with core resets of one to four cycles every 1 to 60 cycles and
+  back-to-back register accesses, gave the same port values in 2.4 million accesses over six seeds in
+  both clock modes, although the two acknowledges differed in about 600,000 core cycles of each
+  functional run. With ``core_in_reset`` delayed by one ``clk`` cycle on its way to the register side,
+  the mutant answers reads that the design cancels, without an error and with stale data. A
+  synchronizer that resolves a ``pclk`` edge late would do the same on silicon, so this is a real fault
+  that only a bench with synchronizer delay could show.
+- 106, ``next_index[2]`` stuck at 1 at ``start`` (``rtl/plt_predictor.sv``). The mutated multiplexer
+  input is the hold path of ``next_index`` in a ``start`` cycle, so bit 2 is set where the design keeps
+  the old value. ``next_index`` is read only by ``place_load`` in PLACE, and the predictor enters PLACE
+  only from MATCH, at the edge at which ``match_end`` loads ``next_index`` from ``reused_count``. The
+  value written at ``start`` is therefore always overwritten before it is read, and the mutant is
+  equivalent. A scratch proof by k-induction (SymbiYosys, with the macro outputs left free) shows on the
+  RTL that neither ``place_load`` nor PLACE occurs between a ``start`` and that load. It fails at once on
+  a copy that skips the load when ``slice_start`` is high.
 - 109, ``!overflow_set`` stuck at 1 in ``keep`` (``rtl/plt_histogram.sv``). It lets a CU that has
   already overflowed write entry 0 of the table. That CU is never read back and its bins are cleared on
   release, so at most ``count_done`` moves by a cycle or two, which no port shows.
