@@ -102,14 +102,17 @@ signoff: final
 	exit $$status
 
 # CI
-ci-flow: $(STAMPS)/global_place
+# The flow runs through detailed placement, since global placement leaves its timing buffers unlegalized,
+# some of them inside the keep-out, until the detailed placer moves them out.
+ci-flow: $(STAMPS)/place
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) --no-print-directory ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
+	CI_PLACED_IN=$(RESULTS)/3_place.odb CI_PLACED_OUT=$(BUILD)/ci_placed.odb openroad -no_init -exit flow/ci_connect.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ci_placed.odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/ci_placed.odb
 
 # ANALYSIS
 # Clock tree tables of any stage's database (TREE_ODB) for a run record, one corner a session.
