@@ -144,12 +144,13 @@ one entry.
 
 The counts are kept in the four 256x34 banks. Row e of each bank holds the color of entry e and a partial
 count that saturates at 1,023. The item of port p goes to bank 2p + phase, where the phase changes every
-cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag, and sets it,
-in the cycle after the decision, reads the row in the next cycle and writes the sum in the one after, so its
-reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
+cycle, so each bank takes at most one item every other cycle. The bank looks up the row's touched flag,
+and sets it, in the cycle after the decision, reads the row in the next cycle and writes the sum in the one
+after, so its reads and writes alternate and never collide. The flag is looked up a cycle ahead of the read so that the
 macro enable comes from a flop. There is a touched flag for each bank and entry (1,024 flops), and an
 untouched row is written with the item's count without a read. The flags and the table's valid bits are
-cleared on release, at the end of pass 2, or as a CU that is not palette-coded enters stage 2. ``count_done`` follows ``cu_end`` once the last write has landed.
+cleared on release, at the end of pass 2, or as a CU that is not palette-coded enters stage 2.
+``count_done`` follows ``cu_end`` once the last write has landed.
 
 A pass reads row e of all four banks in one cycle, entry 0 in the cycle of ``pass_start``. In the cycle
 that the macro outputs arrive, the bin is formed from the color of a touched bank and the sum of the
