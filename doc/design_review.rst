@@ -208,7 +208,7 @@ the requirements and the specification alone. Rows H1 to H10 are the faults show
      - high
      - No change. That table is the case that led to the present tree settings, and sign-off's port skew
        check passed in the signed-off runs since (42.8 ps in run r4).
-     - run c1 (sign-off ``clocks``)
+     - the next routed run (sign-off ``clocks``). Run g1 stopped in detailed routing.
    * - H2
      - The pass formed a bin three cycles after the bank read, so a bin read took 11 cycles to its
        accumulator update against at most ten.
@@ -231,7 +231,7 @@ the requirements and the specification alone. Rows H1 to H10 are the faults show
      - The outline stays fixed as the specification requires. The specification gives the synthesized
        size (80,813 cells) and the starting utilization (53.5%), and ``scripts/check_floorplan.py`` holds
        the die to the frozen outline and reports the figure.
-     - run c1
+     - run g1 (synthesis and floorplan; placement at 58.5%, global route without overflow)
    * - H5
      - If a bank set its touched flag with the write, a second item of the same entry two cycles later
        would find it clear and overwrite the count, so a one-color CU would count 1,016.
@@ -259,8 +259,10 @@ the requirements and the specification alone. Rows H1 to H10 are the faults show
    * - H9
      - The floorplan table gives no place to the color table, and the bank pins face one another.
      - low
-     - The placer puts the table beside the banks, and the layout picture of run c1 shows where.
-     - run c1 (placement, routing)
+     - Open. In run g1 the placer spread the table's 7,008 flops over a strip of about 130 x 50 um along
+       the south edge (x 46 to 175 um, y 9 to 60 um), away from the banks, and detailed routing took
+       three times run p2's time for its first iteration (``runs/g1.rst``).
+     - run g1 (placement, routing)
    * - H10
      - A 2 um margin around a 214.38 x 164.70 um die gives a core of 33,808 um2, not 33,724.
      - low

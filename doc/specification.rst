@@ -232,7 +232,7 @@ Units
 Every module is one file, ``rtl/plt_*.sv``. SRAMs, clock gates, the test clock multiplexer and the
 synchronizers sit behind wrappers. The first synthesis of the whole design gave 68,762 standard cells, and
 the RTL frozen for release 1.0 gave 70,734 (run p1), against about 50,000 in the first estimate. The color
-table that replaced the hashed histogram banks brings the synthesized design to 80,813 cells (run c1), so
+table that replaced the hashed histogram banks brings the synthesized design to 80,813 cells (run g1), so
 the planned size is now about 81,000 cells. The clustering unit (32 distance units, the fix-up, accumulators and
 dividers) takes about 26,000 cells. The histogram, synthesized alone, takes about 35,000 cells, 8,800 of
 them flops, with 6,900 flops in the color table and its lookup registers and 1,024 touched flags.
@@ -380,7 +380,7 @@ The die is a rectangle 1.3 times as wide as it is tall, sized to 46% utilization
 frozen for release 1.0 and fixed since. The macros take 5,187 um2 and the synthesized standard cells then
 took about 10,340 um2 (run p1), so the instances took 15,529 um2 and the core 33,724 um2. With a 2 um margin
 the die is 214.38 x 164.70 um (35,308 um2). The present netlist, with the color table, starts at 18,039 um2,
-53.5% of the core (run c1).
+53.5% of the core (run g1).
 
 Utilization is the area of the placed instances other than fill and decap cells (standard cells, tap and
 tie cells, and macros) over the core area, as the sign-off run reports it. At the start the instances are

@@ -202,6 +202,16 @@ area without macros.
      - 0 (router and sign-off deck)
      - 12,400 (sign-off)
      - `a2.rst <a2.rst>`_, own logic 21.16 mW against b1's 27.14
+   * - g1
+     - d38f8ba
+     - detailed route, stopped in its first repair iteration (23,918 markers after the first pass)
+     - +0.3 (global route, after repair)
+     - 0
+     - +10.0 (clock tree, estimate)
+     - 0
+     - 23,918 (router, first pass)
+     - 80,813 cells after synthesis
+     - `g1.rst <g1.rst>`_, color table and mended port rules
 
 Releases
 --------
@@ -230,7 +240,8 @@ Each release is named by its commit.
      - SIGNOFF PASS for the frozen design and for the ECO in run r4
 
 Release 1.1 is the last signed-off release. From commit 51e6fc1 on, the tree builds release 1.1's function
-as one design from ``rtl/``, with no ECO. Run b1 built it and passed every check but ``record``.
+as one design from ``rtl/``, with no ECO. Run b1 built it and passed every check but ``record``. Run g1
+built head with the color table and the mended port rules and was stopped in detailed routing.
 
 The layout picture in ``runs/layout.png`` is run r4's ECO final database (release 1.1), with the power
 grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so

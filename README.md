@@ -1,8 +1,8 @@
 # Ellsworth-PLT
 
 Ellsworth-PLT is the palette encoder of an HEVC screen-content encoder core. For every 16x16 and 32x32
-candidate CU it derives a palette of up to 32 colors from a hashed color histogram, maps each pixel to a
-palette entry or to a quantized escape, codes the index map as copy-above and index runs, and sends the
+candidate CU it counts the colors in a table of up to 256 bins, derives a palette of up to 32 colors, maps
+each pixel to a palette entry or to a quantized escape, codes the index map as copy-above and index runs, and sends the
 record to the entropy coder and an estimated bit cost to mode decision. This repository holds the block
 `ellsworth_plt`, taken as one flat ASAP7 block at 1.0 GHz with ten fakeram macros: RTL, testbench, Python
 model, constraints, the Tcl flow and the sign-off configuration.
@@ -22,21 +22,35 @@ Each release is named by its commit and is rebuilt from a clone of that commit w
 Release 1.1 at commit e2406a9 is the last signed-off release. In run r4 the frozen design gave SIGNOFF
 PASS (29 passed) and the ECO SIGNOFF PASS (30 passed), and every own script and view passed.
 
-The tree at head holds release 1.1's function, with the `STATUS` palette size in `rtl/`, built as one
-design with one sign-off configuration, and the first changes of release 1.2, which recovers power in the
-clock network and the registers with the same pins and outline. Head is **not signed off**, and release
-1.2 is not named.
+The tree at head holds release 1.1's function, built as one design from `rtl/`, with four faults at the
+ports mended, and the first changes of release 1.2 (power recovery in the clock network and the
+registers), which is deferred:
 
-| Release 1.2 goal | Value | Run b1 (1.1's function from the tree) | Run a2 (head) |
-|---|---|---|---|
-| `power_mw` | at most 48.4 mW | 52.44 mW | 46.46 mW |
-| Block's own logic, `power_mw - macro_power_mw` | at most 23.066 mW, 85% of run b1 | 27.14 mW | 21.16 mW (78.0%) |
+- each CU takes the settings held when its opening beat was accepted at the port;
+- a core reset of any length reaches the register side, and no settings copy or status snapshot from
+  before it is used after it, so `STATUS` and `ERRORS` reads across a short core reset complete as the
+  interface note says;
+- the histogram is a color table in flops that counts any 256 colors in at most 512 cycles, so the
+  worst-case interval holds for crowded color sets (a red and green grid, the web-safe colors, colors of
+  one hash bucket) as for random ones.
 
-Run b1 passed every sign-off check but `record`. Run a2 built head's tree from an empty folder and met
-both goals, with setup +11.8 ps at SS and hold +4.2 ps at FF, but failed `electrical`: ten pins at SS
-reach 0.3275 ns of slew against 0.32 ns, on placement buffers (`signoff/pending`). The release check of
-1.2 (`make signoff` at one commit in a fresh clone) has not run. The targets table below stays release
-1.1's until it does.
+Head is **not signed off**, and release 1.2 is not named. Every bench run passes at head, and the workload
+gives 1,668 cycles between headers for every worst-case 32x32 CU, crowded sets included (bench
+`+test=workload`, commit d38f8ba). Run g1 built head's layout from an empty folder: 80,813 cells after
+synthesis, 53.5% starting utilization in the frozen outline, no overflow and +0.3 ps of setup at global
+route. Its detailed routing left 23,918 markers after a first pass of 67 minutes, three times run p2's
+time, and was stopped before it finished, so head has no sign-off figure ([runs/g1.rst](runs/g1.rst)).
+
+| Release 1.2 goal | Value | Run b1 (1.1's function) | Run a2 (hashed histogram) | Run g1 (head, tree stage, estimate) |
+|---|---|---|---|---|
+| `power_mw` | at most 48.4 mW | 52.44 mW | 46.46 mW | 32.35 mW at the tree stage against a2's 28.58 |
+| Block's own logic, `power_mw - macro_power_mw` | at most 23.066 mW, 85% of run b1 | 27.14 mW | 21.16 mW | 24.33 mW at the tree stage against a2's 21.31 |
+
+Runs b1 and a2 are sign-off figures. Run g1 stopped before sign-off, and its tree-stage estimate suggests
+that head misses both goals by about 2 to 3 mW: against a2 the logic adds 1.5 mW, the tree 0.9, the
+macros' clock energy 0.75 and the flops 0.5. Run a2
+failed `electrical` on ten pins at 0.3275 ns of slew at SS (`signoff/pending`). Repair now keeps slew 10%
+under the limit, which no routed run has judged yet. The targets table below stays release 1.1's.
 
 Runs are described in [runs/README.rst](runs/README.rst), and chip integration in
 [doc/integration.rst](doc/integration.rst).
@@ -70,9 +84,10 @@ r4 equals, and were not read again from r4's report.
 | DRC, LVS | no error beyond a stock block's | none | sign-off |
 | ECO | frozen pins, pin order, outline and placement; no cell moved; at most 166 cells added and 758 nets rerouted | all kept, 0 moved, 133 added, 15 removed, 477 rerouted | sign-off (`frozen`, goals) |
 
-The RTL was frozen at commit fede0ef for release 1.0 and has since changed only by the `STATUS` palette
-size of release 1.1. The outline that 46% starting utilization gives is a die of 214.38 x 164.70 um (35,308 um2) around
-a core of 33,724 um2. Utilization is defined once in the specification, as the sign-off run reports it.
+The RTL was frozen at commit fede0ef for release 1.0. Release 1.1 added the `STATUS` palette size, and
+head changes the histogram, the reset handshake, the ingest tag and the clustering unit's enables. The
+outline that 46% starting utilization gave at the freeze is a die of 214.38 x 164.70 um (35,308 um2)
+around a core of 33,724 um2, and head's netlist fills 53.5% of it at the start (run g1). Utilization is defined once in the specification, as the sign-off run reports it.
 
 ## Layout of the repository
 
@@ -102,8 +117,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/ellsworth_plt.toml --only lock,design,bench,coverage,mutants` and the
-model's unit tests in `tests/`, then the flow through global placement, `signoff run --early` on the
-placed database and `scripts/check_floorplan.py`.
+model's unit tests in `tests/`, then the flow through detailed placement, and `signoff run --early` and
+`scripts/check_floorplan.py` on the placed database after the finishing stage's `global_connect`
+(`flow/ci_connect.tcl`). Global placement leaves its timing buffers unlegalized, some of them inside the
+keep-out, and repair adds cells whose supplies join at that step, so the checks read the detailed placement.
 
 Each stage of the flow has its own target and runs again only when the content of its inputs changes:
 
@@ -140,7 +157,8 @@ compares them with the model.
 `make signoff` runs these after the sign-off command, on the final database, its netlist and `rtl/`. Each
 was seen to fail once on a bad input (doc/checks.rst):
 
-- `scripts/check_floorplan.py`: outline, pin sides, macro places and the keep-out;
+- `scripts/check_floorplan.py`: the die against the frozen outline (the netlist's starting utilization is
+  reported), pin sides, macro places and the keep-out;
 - `scripts/scan_shift_sim.py`: shifts patterns through all 16 chains of the netlist in Verilator;
 - `scripts/four_state_sim.py`: an Icarus run of the RTL in which no control output is unknown after reset;
 - `scripts/flat_timing.py`: the block is flat, with one level. The script states that there is one level
