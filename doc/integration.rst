@@ -11,8 +11,13 @@ release 1.0's layout (run p4) from its own commit, and the sign-off run and view
 ``STATUS`` as an ECO on this layout (run e4). Its outline, pins and placement of the frozen cells are those
 of 1.0.1, and the figures that it changes are listed under Release 1.1 near the end of this note.
 
-The tree at head holds release 1.1's function and builds it as one design from ``rtl/``. It is not signed
-off, and no run of it has finished, so this note gives no figure for it.
+The tree at head holds release 1.1's function with the same pins and outline, built as one design from
+``rtl/``, with the histogram rebuilt as a color table and a four-phase core reset handshake toward the
+register side. It is not signed off. Run g1 built its layout up to detailed routing and was stopped there
+(``runs/g1.rst``), so this note gives no layout figure for head. Head's netlist has 80,813 cells after
+synthesis and fills 53.5% of the core at the start, against 70,734 cells and 46% for release 1.0, so the
+cell counts, utilization, power, clock, scan and view figures below are release 1.0.1's and do not hold
+for head. The reset rules under Resets are head's.
 
 Outline
 -------
