@@ -36,7 +36,8 @@ registers), which is deferred:
 
 Head is **not signed off**, and release 1.2 is not named. Every bench run passes at head, and the workload
 gives 1,668 cycles between headers for every worst-case 32x32 CU, crowded sets included (bench
-`+test=workload`, commit d38f8ba). Run g1 built head's layout from an empty folder: 80,813 cells after
+`+test=workload`, commit d38f8ba), and the sign-off goal's interval item passes on it in `signoff run
+--only lock,design,bench,goals`, whose other goals need a layout. Run g1 built head's layout from an empty folder: 80,813 cells after
 synthesis, 53.5% starting utilization in the frozen outline, no overflow and +0.3 ps of setup at global
 route. Its detailed routing left 23,918 markers after a first pass of 67 minutes, three times run p2's
 time, and was stopped before it finished, so head has no sign-off figure ([runs/g1.rst](runs/g1.rst)).
