@@ -86,6 +86,17 @@ table's 7,008 flops over a strip of about 130 x 50 um along the south edge (x 46
 compared with every entry, which makes that strip a likely place for the markers, but the router writes
 its marker report only at the end, so where they sit was not read.
 
+The standard-cell area in 20 x 20 um bins of the tree-stage database (macros left out, so bins over a
+macro read low) is 60 to 69% along the south strip that holds the table, 60 to 71% in the middle columns
+east of the banks and up to 79% along the north edge, where the APB and scan pins are. The whole core is
+denser than in the earlier runs, not the table's strip alone::
+
+    y (um)  x = 0  20  40  60  80 100 120 140 160 180 200
+     140       28  59  79  66  64  61  44  57  42  61  26
+     120       34  63  66  59  60  50  66  64  68  54  35
+      20       35  21  55  33  66  63  67  69  69  64  14
+       0        0  34  59  61  60  62  62  60  22  11   1
+
 Power at the tree stage
 -----------------------
 
