@@ -88,8 +88,8 @@ its marker report only at the end, so where they sit was not read.
 
 The standard-cell area in 20 x 20 um bins of the tree-stage database (macros left out, so bins over a
 macro read low) is 60 to 69% along the south strip that holds the table, 60 to 71% in the middle columns
-east of the banks and up to 79% along the north edge, where the APB and scan pins are. The whole core is
-denser than in the earlier runs, not the table's strip alone::
+east of the banks and up to 79% along the north edge, where the APB and scan pins are. The density is
+high over much of the core, not in the table's strip alone. The earlier runs were not binned this way::
 
     y (um)  x = 0  20  40  60  80 100 120 140 160 180 200
      140       28  59  79  66  64  61  44  57  42  61  26
