@@ -204,7 +204,7 @@ area without macros.
      - `a2.rst <a2.rst>`_, own logic 21.16 mW against b1's 27.14
    * - g1
      - d38f8ba
-     - detailed route, stopped in its first repair iteration (23,918 markers after the first pass)
+     - detailed route, stopped at 70% of its first repair iteration (12,240 markers; 23,918 after the first pass)
      - +0.3 (global route, after repair)
      - 0
      - +10.0 (clock tree, estimate)

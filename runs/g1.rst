@@ -54,8 +54,8 @@ Stages
      - 19.9
      - no overflow after two extra iterations, setup +0.3 ps after repair (19 endpoints repaired)
    * - Detailed route
-     - stopped after about 90
-     - 23,918 markers after the first pass (67 minutes), first repair iteration at 20% after 18 minutes
+     - stopped after about 140
+     - 23,918 markers after the first pass (67 minutes), 12,240 at 70% of the first repair iteration
 
 Global routing used 53.1% of M2, 49.1% of M3, 40.7% of M4 and at most 22% above, for an estimated
 815,553 um of wire::
@@ -77,10 +77,13 @@ The router's first pass took 67 minutes on twelve threads at a peak of 32 GB and
         elapsed time = 00:05:25, memory = 32188.34 (MB).
         Completing 20% with 23918 violations.
         elapsed time = 00:17:45, memory = 32061.72 (MB).
+        ...
+        Completing 60% with 12240 violations.
+        Completing 70% with 12240 violations.
 
 Run p2 left 21,037 markers after a first pass of 24 minutes and took 88 minutes in all. At g1's pace the
-first repair iteration alone would take about 90 minutes, and the route would end more than three hours
-after it began, past the time left for sign-off, so the run was stopped. The placer had spread the color
+first repair iteration alone took over an hour and stood at 70% with 12,240 markers, and the route and
+sign-off could not end within the time left, so the run was stopped there. The placer had spread the color
 table's 7,008 flops over a strip of about 130 x 50 um along the south edge (x 46 to 175 um, y 9 to
 60 um), away from the four banks at x 78 to 113 um and y 39 to 126 um. Each of the two lookup colors is
 compared with every entry, which makes that strip a likely place for the markers, but the router writes

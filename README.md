@@ -40,7 +40,7 @@ gives 1,668 cycles between headers for every worst-case 32x32 CU, crowded sets i
 --only lock,design,bench,goals`, whose other goals need a layout. Run g1 built head's layout from an empty folder: 80,813 cells after
 synthesis, 53.5% starting utilization in the frozen outline, no overflow and +0.3 ps of setup at global
 route. Its detailed routing left 23,918 markers after a first pass of 67 minutes, three times run p2's
-time, and was stopped before it finished, so head has no sign-off figure ([runs/g1.rst](runs/g1.rst)).
+time, stood at 12,240 markers at 70% of its first repair iteration, and was stopped there, so head has no sign-off figure ([runs/g1.rst](runs/g1.rst)).
 
 | Release 1.2 goal | Value | Run b1 (1.1's function) | Run a2 (hashed histogram) | Run g1 (head, tree stage, estimate) |
 |---|---|---|---|---|
