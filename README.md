@@ -104,6 +104,7 @@ around a core of 33,724 um2, and head's netlist fills 53.5% of it at the start (
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state simulation, flat timing, targets |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | release 1.1's ECO scripts, patch and sign-off configuration, which run only at commit e2406a9 (`eco/README.rst`); neither the flow nor CI uses them |
 
 ## Tools
 
