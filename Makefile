@@ -2,9 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 RTL_DIR ?= $(CURDIR)/rtl
 NUM_CORES ?= 8
-# Detailed routing takes most of the run and gets twelve threads. Each stage's thread count is part of its
-# key, since a run repeats exactly only at a fixed count.
-ROUTE_CORES ?= 12
+# Detailed routing takes most of the run and gets fourteen threads, with a peak of 36 GB (run g2). Each
+# stage's thread count is part of its key, since a run repeats exactly only at a fixed count.
+ROUTE_CORES ?= 14
 SIGNOFF_CORES ?= 14
 PYTHON ?= python3
 

@@ -1,19 +1,19 @@
 name,figure,value
-ellsworth_plt,bench_cu_interval_cycles,1674
-ellsworth_plt,cell_area_um2,12400.5
+ellsworth_plt,bench_cu_interval_cycles,1668
+ellsworth_plt,cell_area_um2,15514.8
 ellsworth_plt,core_area_um2,33724.1
 ellsworth_plt,die_area_um2,35308.4
-ellsworth_plt,excepted_endpoints,206
+ellsworth_plt,excepted_endpoints,202
 ellsworth_plt,exceptions,9
-ellsworth_plt,hold_slack_ns,0.004237
+ellsworth_plt,hold_slack_ns,0.002973
 ellsworth_plt,max_delays_ns,1
-ellsworth_plt,own_power_mw,21.1571
+ellsworth_plt,own_power_mw,24.2901
 ellsworth_plt,period_ns,1
-ellsworth_plt,power_mw,46.4599
-ellsworth_plt,setup_slack_ns,0.011768
-ellsworth_plt,synth_cells,70374
-ellsworth_plt,timed_endpoints,82844
-ellsworth_plt,wire_length_um,475568
+ellsworth_plt,power_mw,50.3387
+ellsworth_plt,setup_slack_ns,0.019872
+ellsworth_plt,synth_cells,80803
+ellsworth_plt,timed_endpoints,104910
+ellsworth_plt,wire_length_um,641995
 ellsworth_plt_eco,bench_cu_interval_cycles,1674
 ellsworth_plt_eco,cell_area_um2,12547
 ellsworth_plt_eco,core_area_um2,33724.1

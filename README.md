@@ -137,10 +137,10 @@ database. Make fails when any of them fails.
 `shift_hold` is a session of its own after the clock tree that times the scan shift mode as sign-off does
 and repairs its hold, since the flow's other stages time only the functional mode. `eco` times the routed
 database in each mode on extracted wires and mends the last misses by threshold flavour, which keeps the
-routing valid. Detailed routing runs on 12 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`)
+routing valid. Detailed routing runs on 14 threads (`ROUTE_CORES`), the other stages on 8 (`NUM_CORES`)
 and the sign-off run on 14 (`SIGNOFF_CORES`). A stage's thread count is part of its key, so changing it
-runs the stage again. Detailed routing of the full layout peaks at about 32 GB and took 79 minutes in run r2
-and 3 h 19 min in run r1, which shared the machine with other runs.
+runs the stage again. Detailed routing of head's layout peaks at about 36 GB and took 3 h 57 min in run g2,
+and `make final` from an empty build folder takes about five hours.
 
 Three analysis targets read any stage's database and write tables for a run record under
 `build/analysis/`. They are not checks. `make clock-tree TREE_ODB=...` walks the `clk` tree at SS, TT and
