@@ -208,7 +208,7 @@ the requirements and the specification alone. Rows H1 to H10 are the faults show
      - high
      - No change. That table is the case that led to the present tree settings, and sign-off's port skew
        check passed in the signed-off runs since (42.8 ps in run r4).
-     - the next routed run (sign-off ``clocks``). Run g1 stopped in detailed routing.
+     - run g2 (sign-off ``clocks``: 30.0 ps at SS on ``clk``, 239 port registers, none over)
    * - H2
      - The pass formed a bin three cycles after the bank read, so a bin read took 11 cycles to its
        accumulator update against at most ten.
@@ -259,10 +259,10 @@ the requirements and the specification alone. Rows H1 to H10 are the faults show
    * - H9
      - The floorplan table gives no place to the color table, and the bank pins face one another.
      - low
-     - Open. In run g1 the placer spread the table's 7,008 flops over a strip of about 130 x 50 um along
-       the south edge (x 46 to 175 um, y 9 to 60 um), away from the banks, and detailed routing took
-       three times run p2's time for its first iteration (``runs/g1.rst``).
-     - run g1 (placement, routing)
+     - No change. The placer spreads the table's 7,008 flops over a strip of about 130 x 50 um along the
+       south edge (x 46 to 175 um, y 9 to 60 um), away from the banks. Run g2 routed that placement to 0
+       markers in 3 h 57 min and met setup by 19.9 ps, so the table was not given a region.
+     - runs g1 (placement) and g2 (routing, sign-off)
    * - H10
      - A 2 um margin around a 214.38 x 164.70 um die gives a core of 33,808 um2, not 33,724.
      - low

@@ -13,11 +13,14 @@ of 1.0.1, and the figures that it changes are listed under Release 1.1 near the 
 
 The tree at head holds release 1.1's function with the same pins and outline, built as one design from
 ``rtl/``, with the histogram rebuilt as a color table and a four-phase core reset handshake toward the
-register side. It is not signed off. Run g1 built its layout up to detailed routing and was stopped there
-(``runs/g1.rst``), so this note gives no layout figure for head. Head's netlist has 80,813 cells after
-synthesis and fills 53.5% of the core at the start, against 70,734 cells and 46% for release 1.0, so the
-cell counts, utilization, power, clock, scan and view figures below are release 1.0.1's and do not hold
-for head. The reset rules under Resets are head's.
+register side. Run g2 routed head's layout and its sign-off run passed every check but the two release
+1.2 power goals (``runs/g2.rst``), so head is not signed off. Head's figures from run g2 differ from
+release 1.0.1's: 80,803 cells after synthesis and 87,896 placed (61.8% of the core with the macros),
+16 scan chains of 1,269 flops each, mean ``clk`` arrival at the flops 459.2 ps at SS and 268.9 ps at FF,
+mean ``pclk`` arrival 201.1 ps and 109.5 ps, port clock arrival within 30.0 ps of the mean at SS, and
+50.34 mW at the workload with 1.21% of static drop on VDD and 1.30% on VSS. The other clock, scan, power
+and view figures below are release 1.0.1's and were not rewritten for head. The reset rules under Resets
+are head's.
 
 Outline
 -------
@@ -537,5 +540,6 @@ Release 1.0.1 is signed off: the sign-off run of run r1 passed every check in bo
 with nothing pending, and the project's own checks and the views passed. The figures of that run equal
 those in ``runs/signoff.csv``. Release 1.1 is signed off by run r4: the frozen design and the ECO each gave
 SIGNOFF PASS with nothing pending, and the own checks and views passed on the ECO's database. Release 1.1
-is the last signed-off release. The tree at head is not signed off, because its first full ``make
-signoff`` has not finished.
+is the last signed-off release. The tree at head is not signed off: its sign-off run (run g2) failed only
+the release 1.2 power goals, 50.34 mW against 48.4 mW and 24.29 mW of own logic against 23.066 mW, which
+stand in ``signoff/pending``.

@@ -212,6 +212,16 @@ area without macros.
      - 23,918 (router, first pass)
      - 80,813 cells after synthesis
      - `g1.rst <g1.rst>`_, color table and mended port rules
+   * - g2
+     - 13a85a7 (g1's stages to global route)
+     - GDS and sign-off (SIGNOFF FAIL on ``goals`` only: the release 1.2 power goals, now pending)
+     - +19.9 (sign-off, SS)
+     - 0
+     - +3.0 (sign-off, shift, FF)
+     - 0
+     - 0 (router and sign-off deck)
+     - 15,515 (sign-off, after routing)
+     - `g2.rst <g2.rst>`_, head routed in 3 h 57 min
 
 Releases
 --------
@@ -241,11 +251,11 @@ Each release is named by its commit.
 
 Release 1.1 is the last signed-off release. From commit 51e6fc1 on, the tree builds release 1.1's function
 as one design from ``rtl/``, with no ECO. Run b1 built it and passed every check but ``record``. Run g1
-built head with the color table and the mended port rules and was stopped in detailed routing.
+built head with the color table and the mended port rules and was stopped in detailed routing, and run g2
+routed g1's global-route database to 0 markers and passed every sign-off check but the two release 1.2
+power goals, which stand in ``signoff/pending``.
 
-The layout picture in ``runs/layout.png`` is run r4's ECO final database (release 1.1), with the power
-grid hidden. The ECO's 133 cells sit in free sites among the frozen ones and do not show at this scale, so
-the picture looks as p4's did. Runs r1 and r2 rebuilt p4's layout: the same cell count, wire length and
-sign-off figures. The
+The layout picture in ``runs/layout.png`` is run g2's final database, with the power grid hidden. The
 histogram banks are the two inner columns of stacked macros, the CU-buffer pair the two tall macros at
-the west, the index-map pair the column at the east, and the predictor pair sits at the north edge.
+the west, the index-map pair the column at the east, and the predictor pair sits at the north edge. The
+color table's flops fill the strip along the south edge, east of the keep-out at the southwest corner.
