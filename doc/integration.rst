@@ -5,7 +5,8 @@ Ellsworth-PLT integration
 at 1.0 GHz and ``pclk`` at 200 MHz, takes its supplies on M9 straps across the whole outline, and has its
 signal pins on all four edges, grouped by interface. Each of the eight encoder cores holds one instance.
 
-The figures below are from release 1.0.1 (commit f3d88d1): the final database of run r1, which rebuilt
+The clock and port budget tables below are head's (run g2). The other figures are from release 1.0.1
+(commit f3d88d1): the final database of run r1, which rebuilt
 release 1.0's layout (run p4) from its own commit, and the sign-off run and views of r1
 (``runs/r1.rst``), which gave SIGNOFF PASS. Release 1.1 (commit e2406a9) added the palette size to
 ``STATUS`` as an ECO on this layout (run e4). Its outline, pins and placement of the frozen cells are those
@@ -18,8 +19,9 @@ register side. Run g2 routed head's layout and its sign-off run passed every che
 release 1.0.1's: 80,803 cells after synthesis and 87,896 placed (61.8% of the core with the macros),
 16 scan chains of 1,269 flops each, mean ``clk`` arrival at the flops 459.2 ps at SS and 268.9 ps at FF,
 mean ``pclk`` arrival 201.1 ps and 109.5 ps, port clock arrival within 30.0 ps of the mean at SS, and
-50.34 mW at the workload with 1.21% of static drop on VDD and 1.30% on VSS. The other clock, scan, power
-and view figures below are release 1.0.1's and were not rewritten for head. The reset rules under Resets
+50.34 mW at the workload with 1.21% of static drop on VDD and 1.30% on VSS. The clock and port budget
+tables below are run g2's. The scan, power and view figures further down are release 1.0.1's and were not
+rewritten for head. The reset rules under Resets
 are head's.
 
 Outline
@@ -101,8 +103,8 @@ Clocks
 Port timing counts from the mean clock arrival at the block's registers, so the chip should balance the
 clock at the ``clk`` and ``pclk`` pins against the mean insertion delay below. The insertion delay of a
 sink is taken midway between its early and late arrival, which takes out the 5% derates. Clock gates are not
-counted as sinks. These are the figures of ``clock_summary.txt`` (run r1, functional mode, routed
-parasitics). The means equal sign-off's mean clock arrival of run r1 to 0.1 ps.
+counted as sinks. These are the figures of ``clock_summary.txt`` (run g2, functional mode, routed
+parasitics). The means equal sign-off's mean clock arrival of run g2 to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -118,30 +120,30 @@ parasitics). The means equal sign-off's mean clock arrival of run r1 to 0.1 ps.
    * - ``clk``
      - 1.0 ns
      - flops
-     - 15,842
-     - 418.2
-     - 358.9 to 476.3
-     - 246.2
-     - 211.9 to 285.3
+     - 20,141
+     - 459.2
+     - 407.4 to 499.4
+     - 268.9
+     - 238.1 to 296.0
    * - ``clk``
      - 1.0 ns
      - SRAMs
      - 10
-     - 274.7
-     - 261.9 to 289.1
-     - 155.8
-     - 147.9 to 164.5
+     - 319.1
+     - 295.7 to 335.3
+     - 181.2
+     - 168.3 to 188.9
    * - ``pclk``
      - 5.0 ns
      - flops
-     - 164
-     - 192.5
-     - 184.4 to 202.4
-     - 105.8
-     - 101.5 to 111.5
+     - 163
+     - 201.1
+     - 193.5 to 208.8
+     - 109.5
+     - 105.7 to 113.4
 
-The spread over the ``clk`` flops is 117.4 ps at SS and 73.4 ps at FF, and over the ``pclk`` flops 18.0 ps
-and 10.0 ps. The SRAM clocks are gated by their chip enables and arrive earlier than the flops' clocks.
+The spread over the ``clk`` flops is 92.0 ps at SS and 58.0 ps at FF, and over the ``pclk`` flops 15.3 ps
+and 7.7 ps. The SRAM clocks are gated by their chip enables and arrive earlier than the flops' clocks.
 Their figures rest on the typical-only SRAM views and are estimates.
 
 ``clk`` and ``pclk`` are asynchronous. The block takes no clock from the chip other than these two, and
@@ -193,11 +195,11 @@ Port budgets
 The chip gets the external part of each period, counted from the block's mean clock arrival
 (``constraints/func.sdc``). Every minimum delay is 0, so an input must not change before the block's mean
 clock arrival, and the block holds each output until then. The block uses its own part less the slack. The slack is the
-worst over the interface's ports, measured by ``flow/views/ports.tcl`` on run r1 in functional mode with
+worst over the interface's ports, measured by ``flow/views/ports.tcl`` on run g2 in functional mode with
 routed parasitics and both corners loaded (``port_summary.txt``, which also holds the shift mode). The
 budgets refer to the register nearest the mean clock arrival at both corners at once, as the hand-off SDC
 files do, so a slack can differ by a few tenths of a ps from sign-off's, which picks that register at each
-corner (``cost_ready``: 17.9 ps here, 18.2 ps in sign-off).
+corner (in release 1.0.1, ``cost_ready`` read 17.9 ps here and 18.2 ps in sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -214,77 +216,77 @@ corner (``cost_ready``: 17.9 ps here, 18.2 ps in sign-off).
      - 1,000
      - 450
      - 550
-     - 96.1
-     - 15.6
+     - 130.8
+     - 17.1
    * - ``pix_ready``
      - west
      - 1,000
      - 450
      - 550
-     - 332.3
-     - 74.5
+     - 304.6
+     - 91.2
    * - ``ec_ready``
      - east
      - 1,000
      - 400
      - 600
-     - 95.1
-     - 17.2
+     - 85.5
+     - 32.0
    * - Record outputs
      - east
      - 1,000
      - 400
      - 600
-     - 359.2
-     - 27.7
+     - 362.6
+     - 48.0
    * - ``cost_ready``
      - south
      - 1,000
      - 550
      - 450
-     - 17.9
-     - 20.9
+     - 40.4
+     - 17.7
    * - Cost outputs
      - south
      - 1,000
      - 550
      - 450
-     - 135.2
-     - 39.4
+     - 121.6
+     - 32.5
    * - APB inputs
      - north
      - 5,000
      - 2,000
      - 3,000
-     - 1,720.0
-     - 13.6
+     - 1,776.0
+     - 22.0
    * - APB outputs
      - north
      - 5,000
      - 2,000
      - 3,000
-     - 2,469.6
-     - 36.0
+     - 2,405.4
+     - 42.8
    * - ``scan_in``
      - north
      - 1,000
      - 200
      - 800
-     - 72.0
-     - 15.7
+     - 160.2
+     - 7.2
    * - ``scan_out``
      - north
      - 1,000
      - 200
      - 800
-     - 516.2
-     - 53.4
+     - 500.2
+     - 34.5
 
-The block's part includes the clock uncertainty. A pixel input, for example, takes 550 - 96 = 454 ps of
+The block's part includes the clock uncertainty. A pixel input, for example, takes 550 - 131 = 419 ps of
 its 550 ps inside the block at SS. ``cost_ready``, which reaches a clock gate of the cost output, is the
-tightest input with 17.9 ps left. The resets have no clock budget. The path from each reset pin to its
-synchronizer is bounded to 1.0 ns whatever the clock latencies, and takes 685 ps of it at SS (314.8 ps of
-slack, run r1).
+tightest input with 40.4 ps left. The resets have no clock budget. The path from each reset pin to its
+synchronizer is bounded to 1.0 ns whatever the clock latencies, and takes 619 ps of it at SS (381.3 ps of
+slack, run g2).
 
 Scan
 ----
