@@ -37,8 +37,9 @@ ports mended:
 Run g2 laid head out (commit 13a85a7, whose RTL, constraints and flow equal those of d38f8ba, built from
 an empty folder up to global routing in run g1) and routed it to 0 markers in 3 h 57 min
 ([runs/g2.rst](runs/g2.rst)). Its sign-off run passed 26 checks and failed only `goals`, on the two
-release 1.2 power goals below, which stand in `signoff/pending`, so head is **SIGNOFF OPEN**, not signed
-off. The own scripts and views passed, except the starting-utilization item of `scripts/check_targets.py`
+release 1.2 power goals below, so it gave SIGNOFF FAIL and head is **not signed off**. Both goals now
+stand in `signoff/pending`, and a later `--only bench,power,goals` run marked them open. A full run with
+that pending list was not repeated. The own scripts and views passed, except the starting-utilization item of `scripts/check_targets.py`
 (53.5% against the 46% from which the frozen outline was made), listed below.
 
 | Release 1.2 goal | Value | Run a2 (hashed histogram) | Run g2 (head) |
