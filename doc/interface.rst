@@ -385,10 +385,13 @@ of its clock may be ignored, and every other one acts as below, however short.
      - Registers return to their reset values. ``apb_ready`` stays 0, so no transfer completes.
    * - ``presetn`` released
      - The register file leaves reset on the third ``pclk`` edge after ``presetn`` rises (the third
-       ``clk`` edge in test mode). An access started earlier waits with ``apb_ready`` low and then
-       completes normally, and an ordinary access whose setup phase is sampled at that edge or later
-       completes in its first access cycle. CUs opened before ``presetn`` rises keep the core's copy. The
-       reset values then reach the core as a write does that completes when the register file leaves reset.
+       ``clk`` edge in test mode). An access started earlier waits with ``apb_ready`` low until that edge,
+       and an ordinary access whose setup phase is sampled at that edge or later completes in its first
+       access cycle. A ``STATUS`` or ``ERRORS`` read whose setup phase is sampled before the sixth ``pclk``
+       edge after ``presetn`` rises (the ninth ``clk`` edge in test mode) can complete with ``apb_slverr``
+       and data 0. Other accesses complete normally, and a ``STATUS`` or ``ERRORS`` read near a core reset
+       has the outcomes below. CUs opened before ``presetn`` rises keep the core's copy. The reset values
+       then reach the core as a write does that completes when the register file leaves reset.
 
 A core reset reaches the register side through synchronizers in both directions, so a ``STATUS`` or
 ``ERRORS`` read near one has the outcomes below. Edges are rising edges of the register clock, which is
@@ -407,7 +410,8 @@ A core reset reaches the register side through synchronizers in both directions,
      - ``apb_slverr`` and data 0, or, if the core had already taken its snapshot for that read, a normal
        completion with the snapshot, which holds the counters as they were before the reset
    * - Setup phase sampled at the sixth edge after ``rst_n`` rises and at the seventh edge after it
-       falls (the thirteenth in test mode), or later
+       falls (the thirteenth in test mode), or later, and no sooner after ``presetn`` rises than the row
+       for ``presetn`` released allows
      - Completes normally
    * - Setup phase sampled after the first edge after ``rst_n`` rises, but before the edges above
      - Either outcome
